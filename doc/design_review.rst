@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through it.
+A second round of cases, read from the plan and the requirements, followed. Each row
+below gives the failing case, its severity, the fix now in the specification or the
+reason for none, and the test or run that covers it. Bench runs are named by their
+``+test`` plusarg, model tests by their function in the model's test file.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A control reset 10 ns after the core's synchronizer has taken START clears the
+       configuration, so the core starts a pass on reset values. A core reset during a
+       result read returns 0 and acknowledges while the core is in reset.
+     - high
+     - Crossing data is held in registers without reset, loaded only when the request
+       rises. A request rises only while the synchronized acknowledge is low. Foreign
+       resets are synchronized and used as synchronous clears. Outcomes are stated in
+       the interface manual's Resets section.
+     - ``ctl_reset``, ``core_reset``
+   * - DR2
+     - The inverse transform overflows. With a = 2047 and b = 2047 + 2047j at
+       W = exp(-j pi/4), (a + bW)/2 = 2471.
+     - high
+     - Every butterfly output saturates to 12 bits, in the model and the RTL.
+     - ``strong``, model test of a saturating signal
+   * - DR3
+     - Capture length and segment count are not tied. L = 16,384 with S = 120 reads
+       unwritten words, L = 0 sets the flag on every pass, S = 0 reports the previous
+       accumulator.
+     - medium
+     - Legal start: 1 <= S <= 120, 512(S + 1) <= L, 1 <= P <= 8, otherwise nothing runs
+       and the error and done bits are set.
+     - ``illegal``
+   * - DR4
+     - Code writes and capture arming during a pass collide on single-port CODE and SNAP
+       or stall the register port, so abort cannot be sent.
+     - medium
+     - Such commands are acknowledged at once with no effect and ``ERR_BUSY``. Abort is
+       always accepted.
+     - ``busy``
+   * - DR5
+     - Clock gating as first planned gated the register port and CODE while idle, so
+       ``reg_ack`` never rises and code loads are lost, and a gate enable came from the
+       other clock domain.
+     - medium
+     - The ungated set is named in the specification. Code writes and window reads open
+       the gates they need. Enables come from their own domain.
+     - ``codes``, idle power script
+   * - DR6
+     - The idle ratio against phases alone: product and transform phases are 91.6% of a
+       120-segment pass, so 0.146 P passes against them and fails against the pass.
+     - medium
+     - Full load is the average over whole back-to-back passes.
+     - idle power script, windows printed by ``workload``
+   * - DR7
+     - The segment figure was undefined. Pass length over S includes the inverse
+       transform, so 955,324 / 120 = 7,961 fails although each segment meets 7,900.
+     - medium
+     - ``SEGMENT_CYCLES`` holds the longest segment of the last pass. The bench checks it
+       against the difference of two pass lengths.
+     - ``workload``
+   * - DR8
+     - A generated AltBOC table is not hand-written RTL and is judged by toggles.
+     - medium
+     - The phase table and the twiddle table are hand-written case statements. A model
+       test evaluates the interface control document's definition and compares.
+     - model tests of both tables
+   * - DR9
+     - Estimated macro positions lie outside the estimated core, and the 80 um gaps are
+       79.5 um.
+     - medium
+     - Positions are computed by query from the core box and the LEF sizes.
+     - floorplan check script in CI
+   * - DR10
+     - The locked cell limit of 62,000 is twice the planned 31,000, so the size check
+       passes up to 93,000 logic cells.
+     - medium
+     - None to the limit. The planned size stays 31,000, the first synthesis is counted
+       against it, and area is held by the outline once it joins the limits.
+     - first synthesis count in the run records
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Each E5 component carries its own secondary code and data sign. Received signs
+       (+, +, -, -) against a replica of (+, +, +, +) cancel the peak, as do 6 of the 16
+       combinations, and the signs may change at the code wrap.
+     - high
+     - ``CODE_SIGNS`` gives a sign to each code, one set before and one after the code
+       wrap, applied ahead of the phase table.
+     - ``signs``, model test of the sign combinations
+   * - R2
+     - A reset of one domain asynchronously clears handshake flops that the other domain
+       samples, so some configuration flops load and others hold.
+     - high
+     - Each side synchronizes the other's reset and uses it as a synchronous clear. The
+       control side raises no request until the core has seen its reset end.
+     - ``ctl_reset``, crossing check
+   * - R3
+     - A core reset during a register access leaves the port without a defined
+       acknowledge.
+     - medium
+     - Such an access is acknowledged once, after the core leaves reset, with
+       ``ACCESS_LOST`` set, unless the core's acknowledge had already arrived.
+     - ``core_reset``
+   * - R4
+     - The done interrupt is lost when a run ends during a control reset.
+     - medium
+     - ``DONE`` is held in the core and reaches ``irq_done`` through a synchronizer, so
+       it rises again after the control reset.
+     - ``ctl_reset``
+   * - R5
+     - An aborted capture leaves a spliced snapshot that a start accepts.
+     - medium
+     - Arming sets the valid snapshot length to 0, and only a completed capture sets it.
+     - ``abort``
+   * - R6
+     - A core reset near a memory clock edge may disturb stored code words, and later
+       passes use a damaged replica without an error.
+     - medium
+     - A core reset clears ``CODES_VALID`` and the snapshot length, and a start is
+       illegal until both are renewed.
+     - ``core_reset``
+
+Changes after the review
+------------------------
+
+The inverse transform runs on the forward decimation-in-frequency datapath: the
+accumulator is conjugated on its way into unit 0 and loaded in natural bin order, so
+the lag powers equal those of the planned decimation-in-time inverse and no second
+butterfly structure is built. The model test of the inverse compares the two in
+floating point. The replica generator writes one replica sample a cycle, since a
+segment's 512 samples fit the 512-cycle load. A memory window was added to read the
+snapshot, code memory, accumulator and work banks while idle, so that the bench can
+compare the transform and accumulator boundaries with the model. Results are kept for
+up to eight passes, so ``PASSES`` is limited to 8. These changes have not been through
+a separate review round.

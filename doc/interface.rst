@@ -1,0 +1,541 @@
+Tamegan-ACQ interface
+=====================
+
+Tamegan-ACQ is seen by the chip through a sample port in the core clock domain, a
+register port and an interrupt in the control clock domain, two reset inputs and
+the scan ports. This manual gives everything that can be observed at these ports.
+Internal formats and the schedule are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 85 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous assertion
+   * - ``ctl_clk``
+     - in
+     - 1
+     -
+     - control clock, 40 MHz, asynchronous to ``clk``
+   * - ``ctl_rst_n``
+     - in
+     - 1
+     -
+     - control reset, active low, asynchronous assertion
+   * - ``smp_data``
+     - in
+     - 16
+     - ``clk``
+     - four complex samples
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - ``smp_data`` holds a beat
+   * - ``reg_req``
+     - in
+     - 1
+     - ``ctl_clk``
+     - register access request
+   * - ``reg_we``
+     - in
+     - 1
+     - ``ctl_clk``
+     - write when 1, read when 0
+   * - ``reg_addr``
+     - in
+     - 10
+     - ``ctl_clk``
+     - register address (32-bit registers)
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``ctl_clk``
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``ctl_clk``
+     - read data, valid while ``reg_ack`` is 1
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``ctl_clk``
+     - register access acknowledge
+   * - ``irq_done``
+     - out
+     - 1
+     - ``ctl_clk``
+     - done interrupt, a level
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode (reset bypass, clock gates open)
+   * - ``scan_in``
+     - in
+     - 8
+     - shift clocks
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - shift clocks
+     - scan chain outputs
+
+In functional mode ``scan_en`` and ``scan_mode`` must be 0. Before scan insertion
+``scan_out`` is tied to 0.
+
+Sample port
+-----------
+
+A beat is taken on every rising edge of ``clk`` at which ``smp_valid`` is 1 and a
+capture is running. Beats may come on consecutive cycles or with any gap, since the
+port has no backpressure. A beat carries four samples. Sample j of the beat (j = 0
+to 3) is in bits ``4j+3`` to ``4j``, the first sample in the low nibble. In each
+nibble the upper two bits are the I code and the lower two bits the Q code. A code
+c stands for the value 2c - 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Value
+   * - 00
+     - -3
+   * - 01
+     - -1
+   * - 10
+     - +1
+   * - 11
+     - +3
+
+Beats are ignored while no capture runs, including while ``rst_n`` is asserted.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``ctl_clk``. The master raises ``reg_req``
+with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until
+``reg_ack`` is 1. The block raises ``reg_ack`` with ``reg_rdata`` valid, and holds
+both until ``reg_req`` falls. The master then lowers ``reg_req``, the block lowers
+``reg_ack``, and the next request may rise in the cycle after ``reg_ack`` is seen
+low. ``reg_rdata`` is 0 while ``reg_ack`` is 0, and 0 in a write's acknowledge.
+
+An access to a control register is acknowledged within four ``ctl_clk`` cycles
+of ``reg_req`` rising. An access marked core in the register table goes to the
+core clock domain and is acknowledged about eight ``ctl_clk`` cycles after the
+request. No access waits for a capture or a pass. A ``STATUS`` read made after a
+core access has been acknowledged shows every status change that the access
+caused.
+
+Addresses that the table does not list read 0 and ignore writes. Bits that a
+register does not define read 0 and ignore writes.
+
+Registers
+---------
+
+Access: RW read and write, RO read only, WO write only (reads 0), W1C write 1 to
+clear. Side: ctl registers are held in the control domain, core registers are read
+or executed in the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Side
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - ctl
+     - 0x5441_4301
+     - block identifier
+   * - 0x001
+     - ``COMMAND``
+     - WO
+     - core
+     - 
+     - bit 0 ``START``, bit 1 ``ARM``, bit 2 ``ABORT``
+   * - 0x002
+     - ``STATUS``
+     - RO, W1C
+     - ctl, writes core
+     - 0
+     - status and sticky error bits, see below
+   * - 0x010
+     - ``CAPTURE_LENGTH``
+     - RW
+     - ctl
+     - 0
+     - bits 16:0, samples to capture (1 to 65,536)
+   * - 0x011
+     - ``SEGMENTS``
+     - RW
+     - ctl
+     - 0
+     - bits 6:0, segments per pass S (1 to 120)
+   * - 0x012
+     - ``PASSES``
+     - RW
+     - ctl
+     - 0
+     - bits 3:0, passes per run (1 to 8)
+   * - 0x013
+     - ``CARRIER_START``
+     - RW
+     - ctl
+     - 0
+     - carrier frequency word of pass 0
+   * - 0x014
+     - ``CARRIER_STEP``
+     - RW
+     - ctl
+     - 0
+     - added to the carrier frequency word for each further pass
+   * - 0x015
+     - ``CODE_RATE``
+     - RW
+     - ctl
+     - 0
+     - code advance per sample, in units of 2^-32 chip
+   * - 0x016
+     - ``CODE_START_CHIP``
+     - RW
+     - ctl
+     - 0
+     - bits 13:0, chip of replica sample 0 (0 to 10,229)
+   * - 0x017
+     - ``CODE_START_FRACTION``
+     - RW
+     - ctl
+     - 0
+     - chip fraction of replica sample 0, in units of 2^-32 chip
+   * - 0x018
+     - ``CODE_SIGNS``
+     - RW
+     - ctl
+     - 0
+     - bits 3:0 signs before the code wrap, bits 7:4 after it
+   * - 0x019
+     - ``ACC_SHIFT``
+     - RW
+     - ctl
+     - 0
+     - bits 3:0, right shift from accumulator to inverse input
+   * - 0x01A
+     - ``THRESHOLD``
+     - RW
+     - ctl
+     - 0
+     - bits 15:0, detection threshold
+   * - 0x020
+     - ``CODE_ADDR``
+     - RW
+     - ctl
+     - 0
+     - bits 9:0, code memory word of the next write
+   * - 0x021
+     - ``CODE_DATA_LOW``
+     - RW
+     - ctl
+     - 0
+     - bits 31:0 of the next code word
+   * - 0x022
+     - ``CODE_DATA_HIGH``
+     - WO
+     - core
+     -
+     - bits 63:32 of the code word, starts the write
+   * - 0x030
+     - ``MEM_ADDR``
+     - RW
+     - ctl
+     - 0
+     - bits 11:0 word, bits 14:12 memory select
+   * - 0x031
+     - ``MEM_DATA_LOW``
+     - RO
+     - core
+     -
+     - reads the selected word, returns bits 31:0
+   * - 0x032
+     - ``MEM_DATA_HIGH``
+     - RO
+     - ctl
+     - 0
+     - bits 63:32 of the word that ``MEM_DATA_LOW`` read last
+   * - 0x040
+     - ``SNAPSHOT_LENGTH``
+     - RO
+     - core
+     - 0
+     - bits 16:0, samples in the valid snapshot
+   * - 0x041
+     - ``INPUT_POWER``
+     - RO
+     - core
+     - 0
+     - bits 20:0, sum of I squared plus Q squared over the snapshot
+   * - 0x042
+     - ``SEGMENT_CYCLES``
+     - RO
+     - core
+     - 0
+     - bits 15:0, longest segment of the last pass in ``clk`` cycles
+   * - 0x043
+     - ``PASSES_DONE``
+     - RO
+     - core
+     - 0
+     - bits 3:0, passes completed in the current or last run
+   * - 0x044
+     - ``BEST_PASS``
+     - RO
+     - core
+     - 0
+     - bits 2:0, pass with the highest top power
+   * - 0x080 + 4p
+     - ``RESULT_LAG(p)``
+     - RO
+     - core
+     - 0
+     - bits 8:0 top lag, bits 24:16 second lag, bit 31 detection flag
+   * - 0x081 + 4p
+     - ``RESULT_TOP(p)``
+     - RO
+     - core
+     - 0
+     - bits 23:0, power at the top lag
+   * - 0x082 + 4p
+     - ``RESULT_SECOND(p)``
+     - RO
+     - core
+     - 0
+     - bits 23:0, power at the second lag
+   * - 0x083 + 4p
+     - ``RESULT_TOTAL(p)``
+     - RO
+     - core
+     - 0
+     - bits 31:0, total power over lags 0 to 511
+
+Pass p runs from 0 to 7. The reset values of core registers are taken at a reset
+of the core.
+
+STATUS
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Access
+     - Meaning
+   * - 0
+     - ``CAPTURE_BUSY``
+     - RO
+     - a capture is armed or running
+   * - 1
+     - ``PASS_BUSY``
+     - RO
+     - a run of passes is in progress
+   * - 2
+     - ``DONE``
+     - W1C
+     - a run has ended, or a start was rejected
+   * - 3
+     - ``ERR_ILLEGAL``
+     - W1C
+     - a start or an arming was rejected for its settings
+   * - 4
+     - ``ERR_BUSY``
+     - W1C
+     - a command arrived while a capture or a pass was running
+   * - 5
+     - ``ACCESS_LOST``
+     - W1C
+     - a core access was cut off by a core reset
+   * - 6
+     - ``SNAPSHOT_VALID``
+     - RO
+     - ``SNAPSHOT_LENGTH`` is not 0
+   * - 7
+     - ``CODES_VALID``
+     - RO
+     - the code memory has been loaded since the last core reset
+
+Bits 0 to 4, 6 and 7 are held in the core and reach ``STATUS`` through
+synchronizers, so a change that a command did not cause (the end of a capture or a
+run) shows two to three ``ctl_clk`` cycles after it happens in the core. A write
+to ``STATUS`` is a core access that clears the core bits written with 1.
+``ACCESS_LOST`` is held in the control domain and cleared by the same write.
+
+``irq_done`` is the synchronized ``DONE`` bit, registered. It has no enable, and
+it falls when firmware clears ``DONE``.
+
+Commands
+--------
+
+A write to ``COMMAND`` sends the bits set to the core. ``ABORT`` is taken alone if
+it is set. Otherwise ``ARM`` is executed before ``START``, so both set together
+start no pass because the capture is then running.
+
+Arming a capture takes ``CAPTURE_LENGTH`` L. With 1 <= L <= 65,536 the capture is
+armed, ``SNAPSHOT_LENGTH`` and ``INPUT_POWER`` become 0, and the first beat after
+the arming is sample 0. The capture ends when L samples are written, and then
+``SNAPSHOT_LENGTH`` becomes L and ``INPUT_POWER`` the sum over those L samples. A
+final beat that holds samples beyond L is written but not counted. With any other
+L the arming is rejected, ``ERR_ILLEGAL`` is set and the snapshot is unchanged.
+
+A start takes every configuration register at once, so firmware may change them
+during a run for the next one. A start is legal when all of these hold:
+
+- 1 <= S <= 120 for S = ``SEGMENTS``,
+- 512 (S + 1) <= ``SNAPSHOT_LENGTH``,
+- 1 <= ``PASSES`` <= 8,
+- ``CODES_VALID`` is 1.
+
+A legal start clears ``PASSES_DONE``, ``BEST_PASS``, ``SEGMENT_CYCLES`` and every
+result register, sets ``PASS_BUSY`` and runs the passes. Each pass writes its
+result registers when it ends. After the last pass ``PASS_BUSY`` falls and
+``DONE`` is set. An illegal start runs nothing, changes no result, and sets
+``ERR_ILLEGAL`` and ``DONE``.
+
+``ABORT`` stops a capture or a run at once. An aborted capture leaves
+``SNAPSHOT_LENGTH`` at 0. An aborted run keeps the results of the passes that had
+ended, and does not set ``DONE``. ``ABORT`` while idle has no effect.
+
+Requests during a capture or a run
+----------------------------------
+
+While ``CAPTURE_BUSY`` or ``PASS_BUSY`` is set in the core, a ``START``, an
+``ARM``, a code write or a ``MEM_DATA_LOW`` read is acknowledged without waiting,
+has no effect and sets ``ERR_BUSY``. A code write then does not advance
+``CODE_ADDR``, and a ``MEM_DATA_LOW`` read returns 0. Register writes to the
+control side, result reads, status reads, ``DONE`` clears and ``ABORT`` act as
+usual. The core takes its requests one at a time in the order the register port
+gives them, so there is no other ordering to define.
+
+Code memory
+-----------
+
+The code memory holds 640 words of 64 bits. Word w holds chips 16w to 16w + 15 of
+the four primary codes. Chip 16w + j is in bits 4j + 3 to 4j of the word, in this
+order from bit 4j: E5a-I, E5a-Q, E5b-I, E5b-Q. A chip bit b stands for the value
+1 - 2b. Chips 10,230 to 10,239 are never read.
+
+Firmware writes ``CODE_ADDR``, then for each word ``CODE_DATA_LOW`` and
+``CODE_DATA_HIGH``. The write of ``CODE_DATA_HIGH`` writes the word to the code
+memory and advances ``CODE_ADDR`` by one (from 1023 to 0). A write of word 639
+sets ``CODES_VALID``.
+
+Memory window
+-------------
+
+While the core is idle, ``MEM_DATA_LOW`` reads one word of a memory and returns
+bits 31:0, and ``MEM_DATA_HIGH`` returns bits 63:32 of the same word. The window
+exists to check memory contents at the transform and accumulator boundaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Select
+     - Memory
+     - Words
+     - Word format
+   * - 0
+     - snapshot
+     - 4,096
+     - 16 samples, sample 16w + j in bits 4j + 3 to 4j
+   * - 1
+     - code memory
+     - 1,024
+     - as written
+   * - 2
+     - accumulator
+     - 1,024
+     - bits 23:0 I, bits 47:24 Q, two's complement, bits 63:48 zero
+   * - 3
+     - butterfly unit 0 points
+     - 1,024
+     - bits 11:0 I, bits 23:12 Q, upper bits zero
+   * - 4
+     - butterfly unit 1 points
+     - 1,024
+     - as select 3
+
+Other selects return 0. The word address is taken modulo the memory size. Points
+are addressed by their point address (the bank and word that hold them are not
+visible). After a run, the accumulator holds the last pass's accumulation, unit 0
+the inverse transform output of the last pass (lag t at point address bitrev(t)),
+and unit 1 the replica spectrum of the last segment.
+
+Resets
+------
+
+Each reset must be held for at least four ``ctl_clk`` periods (100 ns) with both
+clocks running. The two resets may be asserted and released in any order and at
+any time.
+
+A core reset (``rst_n``) alone:
+
+- stops a capture or a run at once, and clears every core register to its reset
+  value,
+- clears ``SNAPSHOT_VALID`` and ``CODES_VALID``, so a start is illegal until the
+  codes are loaded again and a new capture has ended, because a reset that
+  asserts near a memory clock edge may disturb stored words,
+- sets ``DONE`` and the error bits to 0, so ``irq_done`` falls,
+- leaves the control registers unchanged.
+
+A core access (marked core in the table) that is pending when the core reset
+asserts is handled in one of two ways. If the core had acknowledged it before the
+reset reached the control side, it completes as usual. Otherwise it is
+acknowledged once, after the core has left reset, with read data 0, and
+``ACCESS_LOST`` is set. Its effect is then undefined, but every effect that it can
+have is cleared by the core reset. Firmware repeats such an access. A core access
+that starts while the core is in reset waits, without ``reg_ack``, until the core
+has left reset, and then completes as usual.
+
+A control reset (``ctl_rst_n``) alone:
+
+- returns every control register to its reset value and clears ``ACCESS_LOST``,
+- holds ``reg_ack`` and ``irq_done`` at 0, and ignores ``reg_req``,
+- leaves a capture or a run going, with the configuration taken at its start,
+- leaves ``DONE`` and the error bits set in the core, so ``irq_done`` rises again
+  after the reset if a run has ended.
+
+A core access that was pending when the control reset asserted has taken effect
+in the core if and only if the core had taken it before it saw the reset. The
+register port gives it no acknowledge. After a control reset the first core
+access waits until the core has seen the control side leave reset (about six
+``ctl_clk`` cycles). Control register accesses are served from the first cycle
+after the reset ends.
+
+Accesses that arrive in the first cycle after either reset ends follow the rules
+above: a control register access is served at once, and a core access completes
+once both sides are out of reset.
