@@ -31,10 +31,14 @@ First round
      - ``ctl_reset``, ``core_reset``
    * - DR2
      - The inverse transform overflows. With a = 2047 and b = 2047 + 2047j at
-       W = exp(-j pi/4), (a + bW)/2 = 2471.
+       W = exp(-j pi/4), (a + bW)/2 = 2471 in a decimation-in-time butterfly. In the
+       decimation-in-frequency butterfly that was built, b' reaches 2895 at
+       d = 4095 + 4095j.
      - high
      - Every butterfly output saturates to 12 bits, in the model and the RTL.
-     - ``strong``, model test of a saturating signal
+     - ``strong`` (saturates the inverse input and stage 0), model test of a
+       saturating signal (saturates the accumulator over 120 segments, which no short
+       bench run can reach)
    * - DR3
      - Capture length and segment count are not tied. L = 16,384 with S = 120 reads
        unwritten words, L = 0 sets the flag on every pass, S = 0 reports the previous
@@ -104,9 +108,12 @@ Second round
      - Fix
      - Covered by
    * - R1
-     - Each E5 component carries its own secondary code and data sign. Received signs
-       (+, +, -, -) against a replica of (+, +, +, +) cancel the peak, as do 6 of the 16
-       combinations, and the signs may change at the code wrap.
+     - Each E5 component carries its own secondary code and data sign, and the signs
+       may change at the code wrap. The case stated that received signs (+, +, -, -)
+       against a replica of (+, +, +, +) cancel the peak, as do 6 of the 16
+       combinations. The model shows 4 combinations that cancel at every lag, while
+       (+, +, -, -) and (-, -, +, +) invert one side band and move the peak by one
+       sample at 0.83 of its amplitude.
      - high
      - ``CODE_SIGNS`` gives a sign to each code, one set before and one after the code
        wrap, applied ahead of the phase table.

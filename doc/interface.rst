@@ -239,7 +239,8 @@ or executed in the core domain.
      - RW
      - ctl
      - 0
-     - bits 3:0 signs before the code wrap, bits 7:4 after it
+     - bits 3:0 signs before the code wrap, bits 7:4 after it, each in the code
+       order E5a-I, E5a-Q, E5b-I, E5b-Q from the low bit
    * - 0x019
      - ``ACC_SHIFT``
      - RW
@@ -418,6 +419,7 @@ during a run for the next one. A start is legal when all of these hold:
 - 1 <= S <= 120 for S = ``SEGMENTS``,
 - 512 (S + 1) <= ``SNAPSHOT_LENGTH``,
 - 1 <= ``PASSES`` <= 8,
+- ``CODE_START_CHIP`` <= 10,229,
 - ``CODES_VALID`` is 1.
 
 A legal start clears ``PASSES_DONE``, ``BEST_PASS``, ``SEGMENT_CYCLES`` and every

@@ -24,7 +24,8 @@ Capture writes the snapshot into two 2048 x 64 SRAMs (SNAP0 and SNAP1), sixteen
 4-bit samples to a word, so the snapshot holds up to 65,536 samples. Sample n is
 in word w = floor(n / 16), nibble n mod 16, with words 0 to 2047 in SNAP0 and
 2048 to 4095 in SNAP1. Four beats make a word, and each completed word is written
-once. The last word of a capture is written even if it is incomplete. The input
+once. The last word of a capture is written even if it is incomplete, and its
+samples beyond L are undefined. No pass reads them. The input
 power is the sum of I squared plus Q squared over the L captured samples, at most
 18 x 65,536, so it is 21 bits wide.
 
@@ -79,8 +80,9 @@ The four chip bits b(i) of chip c are read from the code memory (interface
 manual, code memory) and inverted where the sign bit of code i that applies is 1.
 Code i then has the value e(i) = 1 - 2 b(i), for i in E5a-I, E5a-Q, E5b-I, E5b-Q.
 The sign bits let firmware match the secondary code and data signs of each
-component in the snapshot. Without them, 6 of the 16 sign combinations cancel
-the correlation peak.
+component in the snapshot. Without them, 4 of the 16 sign combinations cancel
+the correlation peak at every lag, and 2 more invert one side band, which moves
+the peak by one sample at 0.83 of its amplitude.
 
 The sub-period index is q = (4 (c mod 2) + floor(12 f / 2^32)) mod 8, because the
 15.345 MHz subcarrier period is two thirds of a chip and each period has eight
@@ -176,9 +178,9 @@ scale bit g(s) of the schedule:
 - b' = sat(rne(e, 10 + g(s)), 12) for I and Q.
 
 The forward schedule halves at stages 2, 5 and 8. The inverse schedule halves at
-every stage. Every output saturates, because a halving stage can still grow a
-component by (1 + sqrt2) / 2: with a = 2047 and b = 2047 + 2047j at
-W = exp(-j pi / 4), (a + bW) / 2 = 2471.
+every stage. Every output saturates. In a halving stage a' cannot overflow, but b'
+can: with d = 4095 + 4095j and W = exp(-j pi / 4), b' reaches 2895. A strong
+signal fills the inverse transform's input, so this case is met in operation.
 
 Product and accumulator
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,8 +211,10 @@ step 9), with N = 1024 points. In fixed point the flag is set when
 
    top power x 2^11 >= ``THRESHOLD`` x ``INPUT_POWER``,
 
-compared as unsigned integers of full width. The scaling of the accumulator and
-the transforms is left in the threshold that firmware chooses.
+compared as unsigned integers of full width. The input power covers the whole
+capture, the noise at the top lag grows with S and the signal with S squared, and
+``ACC_SHIFT`` scales both, so firmware chooses ``THRESHOLD`` for each setting of S,
+L and ``ACC_SHIFT``.
 
 Memories
 --------
