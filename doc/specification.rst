@@ -61,7 +61,8 @@ bitrev(t).
 Lags 0 to 511 are read twice. The first read finds the top lag, its power and the
 total power. The second read finds the second lag, the lag of highest power whose
 distance from the top lag is more than 6 lags (one chip is 6.06 samples). Ties go
-to the lower lag. The detection flag is then computed, the pass's results are
+to the lower lag. The distance is the plain difference of lag numbers, not a
+circular one. The detection flag is then computed, the pass's results are
 written and the next pass starts. After the last pass the best pass is the one
 with the highest top power, the earliest on a tie.
 
@@ -247,8 +248,8 @@ Memories
      - 512 x 32
      - unit 1 work banks
 
-Point a of a butterfly unit lives in bank A if the parity of a is even and in
-bank B if it is odd, at word floor(a / 2). The two points of every butterfly
+Point a of a butterfly unit lives in bank A if the parity of a (the exclusive OR of
+its ten bits) is even and in bank B if it is odd, at word floor(a / 2). The two points of every butterfly
 differ in exactly one address bit, so they sit in different banks in every stage,
 and a unit reads two points and writes two points every cycle. Each bank reads on
 port B and writes on port A. The two ports of a bank never address the same word
@@ -266,8 +267,8 @@ Segment schedule
 
    * - Phase
      - Cycles
-   * - load, two points a cycle into each unit
-     - 512
+   * - load, two points a cycle into each unit, with its pipeline
+     - 512, at most 636
    * - ten forward stages, 512 butterflies plus a fixed 8-cycle bubble each
      - 5,200
    * - product pass, read and write of ACC for 1,024 bins
@@ -283,8 +284,10 @@ register at the pins, the add and subtract, two multiply stages, rounding with
 scaling and saturation, and the write register at the pins. The unit sits between
 its two banks, so no bus needs a further register.
 
-A pass adds one inverse transform: 1,024 cycles to load from ACC, 5,200 to
-transform and at most 1,100 for the two reads of the lags. A 120-segment pass is
+The load may take longer than 512 cycles where the wipe-off waits for snapshot
+words, and the rest of the segment takes 7,264 cycles, so the load must end within
+636 cycles of its start. A pass adds one inverse transform: 1,030 cycles to load
+from ACC, 5,200 to transform and at most 1,100 for the two reads of the lags. A 120-segment pass is
 about 955,000 cycles, 11.2 ms. ``SEGMENT_CYCLES`` is the longest segment of the
 last pass, counted from the start of one segment's load to the start of the next
 segment's load (for the last segment, to the start of the inverse transform's
