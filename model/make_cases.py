@@ -3,6 +3,8 @@ import dataclasses
 import pathlib
 import sys
 
+import numpy as np
+
 import tamegan_model as model
 import signals
 
@@ -34,6 +36,7 @@ class Case:
     delay: int = None
     detect: tuple = ()
     best_pass: int = None
+    accumulator_saturates: bool = False
 
 
 def nominal_config(segments, passes, carrier_start, **changes):
@@ -106,6 +109,27 @@ def cases():
         best_pass=0,
     )
 
+    # a spread code never fills the 24-bit accumulator, so this case uses a mostly constant
+    # code, whose replica sits on the subcarrier lines, and the full 120 segments
+    sparse = np.random.default_rng(3)
+    nibbles = np.where(sparse.random(10240) < 0.05, sparse.integers(1, 16, 10240), 0)
+    nibbles[model.CHIPS:] = 0
+    sparse_codes = [sum(int(nibbles[16 * w + j]) << (4 * j) for j in range(16)) for w in range(model.CODE_WORDS)]
+    saturate_length = model.HALF * 121
+    saturate_signal = signals.Signal(delay=137, frequency=0, amplitude=2.0, start_chip=1000)
+    yield Case(
+        "saturate",
+        "noise-free signal on a mostly constant code over 120 segments, the accumulator saturates",
+        nominal_config(120, 1, 0, capture_length=saturate_length, code_start_fraction=0, acc_shift=9,
+                       threshold=1),
+        signals.beats(saturate_length, sparse_codes, saturate_signal, noise=0.0, seed=7),
+        sparse_codes,
+        delay=137,
+        detect=(True,),
+        best_pass=0,
+        accumulator_saturates=True,
+    )
+
     doppler_codes = signals.synthetic_codes(2)
     doppler_signal = signals.Signal(
         delay=402,
@@ -163,8 +187,10 @@ def cases():
     )
 
 
-def check(case, result):
+def check(case, result, trace):
     problems = []
+    if case.accumulator_saturates and trace.accumulator_clipped == 0:
+        problems.append("the accumulator does not saturate")
     for p, expected in enumerate(case.detect):
         if result.passes[p].detect != expected:
             problems.append(f"pass {p} detection {result.passes[p].detect}, {expected} intended")
@@ -223,7 +249,7 @@ def main(arguments):
     for case in cases():
         trace = model.Trace()
         result = model.run(case.config, case.beats, case.codes, trace)
-        check(case, result)
+        check(case, result, trace)
         write_case(out / case.name, case, result)
         written.append((case.name, case.description))
 
