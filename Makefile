@@ -4,13 +4,13 @@ SIGNOFF ?= signoff
 CONFIG := signoff/tamegan_acq.toml
 THREADS ?= 8
 
-.PHONY: all test model cases bench function early floorplan-check ci signoff clean
+.PHONY: all test model cases bench function early ci signoff clean
 
 all: place
 
 # the landing checks, as CI runs them
 test:
-	scripts/run_checks.sh model function ci-place early floorplan-check
+	scripts/run_checks.sh model function ci-place early
 
 model:
 	$(PYTHON) -m pytest -q model
@@ -25,18 +25,17 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
 
 include flow/flow.mk
+include flow/backend.mk
 
-early: place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
-
-floorplan-check: place
-	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+# constraints and taps of the database that CI placed
+early: $(FLOW_BUILD)/global.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/global.odb --out build/signoff/early
 
 ci:
 	bash .ci/run
 
-signoff: route
+signoff: final
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/backend build/signoff build/checks

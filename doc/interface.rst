@@ -410,7 +410,8 @@ Arming a capture takes ``CAPTURE_LENGTH`` L. With 1 <= L <= 65,536 the capture i
 armed, ``SNAPSHOT_LENGTH`` and ``INPUT_POWER`` become 0, and the first beat after
 the arming is sample 0. The capture ends when L samples are written, and then
 ``SNAPSHOT_LENGTH`` becomes L and ``INPUT_POWER`` the sum over those L samples. A
-final beat that holds samples beyond L is written but not counted. With any other
+final beat that holds samples beyond L is written but not counted, and the nibbles
+of the last word after the last beat are written as 0. With any other
 L the arming is rejected, ``ERR_ILLEGAL`` is set and the snapshot is unchanged.
 
 A start takes every configuration register at once, so firmware may change them
@@ -435,7 +436,8 @@ ended, and does not set ``DONE``. ``ABORT`` while idle has no effect.
 Requests during a capture or a run
 ----------------------------------
 
-While ``CAPTURE_BUSY`` or ``PASS_BUSY`` is set in the core, a ``START``, an
+Busy is judged when the core takes the access. While ``CAPTURE_BUSY`` or
+``PASS_BUSY`` is set in the core, a ``START``, an
 ``ARM``, a code write or a ``MEM_DATA_LOW`` read is acknowledged without waiting,
 has no effect and sets ``ERR_BUSY``. A code write then does not advance
 ``CODE_ADDR``, and a ``MEM_DATA_LOW`` read returns 0. Register writes to the
@@ -521,7 +523,10 @@ acknowledged once, after the core has left reset, with read data 0, and
 ``ACCESS_LOST`` is set. Its effect is then undefined, but every effect that it can
 have is cleared by the core reset. Firmware repeats such an access. A core access
 that starts while the core is in reset waits, without ``reg_ack``, until the core
-has left reset, and then completes as usual.
+has left reset, and then completes as usual. The control side learns of a core reset
+through a two-flop synchronizer, so a core access that starts within three
+``ctl_clk`` cycles after ``rst_n`` falls is treated as pending at the reset and ends
+as a lost access.
 
 A control reset (``ctl_rst_n``) alone:
 

@@ -24,8 +24,8 @@ Capture writes the snapshot into two 2048 x 64 SRAMs (SNAP0 and SNAP1), sixteen
 4-bit samples to a word, so the snapshot holds up to 65,536 samples. Sample n is
 in word w = floor(n / 16), nibble n mod 16, with words 0 to 2047 in SNAP0 and
 2048 to 4095 in SNAP1. Four beats make a word, and each completed word is written
-once. The last word of a capture is written even if it is incomplete, and its
-samples beyond L are undefined. No pass reads them. The input
+once. The last word of a capture is written even if it is incomplete, with code 0
+in its nibbles beyond the last beat. No pass reads samples beyond L. The input
 power is the sum of I squared plus Q squared over the L captured samples, at most
 18 x 65,536, so it is 21 bits wide.
 
@@ -291,8 +291,8 @@ from ACC, 5,200 to transform and at most 1,100 for the two reads of the lags. A 
 about 955,000 cycles, 11.2 ms. ``SEGMENT_CYCLES`` is the longest segment of the
 last pass, counted from the start of one segment's load to the start of the next
 segment's load (for the last segment, to the start of the inverse transform's
-load). Two butterfly units are built (parameter ``BUTTERFLY_UNITS`` of 2), since
-one unit would take about 13,300 cycles a segment.
+load). Two butterfly units are built, and no parameter selects one, since one unit
+would take about 13,300 cycles a segment.
 
 Clocks, resets and modes
 ------------------------
@@ -363,8 +363,11 @@ Each datapath unit (capture, wipe-off, replica generator, both butterfly units,
 product unit, peak tracker) and each SRAM gets its clock through a clock_gate
 near the root, enabled only while that unit works, so every buffer of its tree
 stops when idle. A code write or a memory window read opens the gates that it
-needs for its cycles. The control register file is gated by its own write decode
-in the ``ctl_clk`` domain. A gate's enable always comes from its own clock domain.
+needs for its cycles. Two more gates serve registers that change only at an access
+or a pass end: on ``ctl_clk`` the register file and the held access payload, opened by
+their own write decode, and on ``clk`` the core's configuration copy, the result table
+and the core read data. That makes 16 gates on ``clk`` and one on ``ctl_clk``. A
+gate's enable always comes from its own clock domain.
 
 These registers are never gated: the sequencer and core control state, the
 synchronizers and reset synchronizers on ``clk``, and the register port's

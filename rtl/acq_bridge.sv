@@ -134,6 +134,8 @@ module acq_bridge (
   logic        arm_command;
   logic        start_command;
   logic        arm_legal;
+  logic        segments_legal;
+  logic        passes_legal;
   logic        start_legal;
   logic        arm_taken;
   logic        start_taken;
@@ -201,7 +203,9 @@ module acq_bridge (
   assign start_command = access_data[0] && !access_data[2];
   assign start_length = (17'(segments) + 17'd1) << 9;
   assign arm_legal = capture_length != 17'd0 && capture_length <= 17'd65536;
-  assign start_legal = segments != 7'd0 && segments <= 7'd120 && start_length <= snapshot_length && passes != 4'd0 && passes <= 4'd8 && codes_valid && code_start_chip <= 14'd10229;
+  assign segments_legal = segments != 7'd0 && segments <= 7'd120;
+  assign passes_legal = passes != 4'd0 && passes <= 4'd8;
+  assign start_legal = segments_legal && passes_legal && start_length <= snapshot_length && codes_valid && code_start_chip <= 14'd10229;
   assign executing_command = state == CORE_EXECUTE && access_command;
   assign arm_taken = executing_command && arm_command && !access_rejected && access_arm_legal;
   assign start_taken = executing_command && start_command && !access_rejected && !arm_taken && access_start_legal;

@@ -166,7 +166,8 @@ module acq_regs (
     .q     (codes_valid_sync)
   );
 
-  assign status = {codes_valid_sync, snapshot_valid_sync, access_lost, err_busy_sync, err_illegal_sync, done_sync, pass_busy_sync, capture_busy_sync};
+  assign status = {codes_valid_sync, snapshot_valid_sync, access_lost, err_busy_sync,
+                   err_illegal_sync, done_sync, pass_busy_sync, capture_busy_sync};
 
   // accesses served by the core
   assign core_write_address = reg_addr == 10'h001 || reg_addr == 10'h002 || reg_addr == 10'h022;

@@ -1,0 +1,41 @@
+# floorplan
+set design_name tamegan_acq
+set core_utilization 0.52
+set utilization_tolerance 0.01
+set die_aspect 1.5
+set core_margin 20.0
+set macro_halo 40.0
+set macro_gap 80.0
+set site CoreSite
+
+# macro rows, west to east
+set north_row {snap0 snap1 code}
+set middle_row {wb0a acc wb1a}
+set south_row {wb0b wb1b}
+set south_channel_share 0.6
+
+# macro roles by master and instance name
+set macro_roles {
+  snap0 {RM_IHPSG13_1P_2048x64_c2_bm_bist snap0}
+  snap1 {RM_IHPSG13_1P_2048x64_c2_bm_bist snap1}
+  code {RM_IHPSG13_1P_1024x64_c2_bm_bist code}
+  acc {RM_IHPSG13_1P_1024x64_c2_bm_bist acc}
+  wb0a {RM_IHPSG13_2P_512x32_c2_bm_bist {(unit|butterfly)0.*bank_a}}
+  wb0b {RM_IHPSG13_2P_512x32_c2_bm_bist {(unit|butterfly)0.*bank_b}}
+  wb1a {RM_IHPSG13_2P_512x32_c2_bm_bist {(unit|butterfly)1.*bank_a}}
+  wb1b {RM_IHPSG13_2P_512x32_c2_bm_bist {(unit|butterfly)1.*bank_b}}
+}
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# routing
+set signal_layers {Metal1 Metal5}
+set min_route_layer Metal2
+
+# scan
+set scan_chains 8
+
+# placement
+set place_density 0.60
