@@ -25,7 +25,7 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
 
 include flow/flow.mk
-include flow/backend.mk
+-include flow/backend.mk
 
 # constraints and taps of the database that CI placed
 early: $(FLOW_BUILD)/global.odb

@@ -157,11 +157,12 @@ module acq_capture (
     end
 
     if (take) begin
-      if (beat_count[1:0] == 2'd0) begin
-        snap_wdata <= {48'd0, beat};
-      end else begin
-        snap_wdata[16 * beat_count[1:0] +: 16] <= beat;
-      end
+      case (beat_count[1:0])
+        2'd0: snap_wdata <= {48'd0, beat};
+        2'd1: snap_wdata[31:16] <= beat;
+        2'd2: snap_wdata[47:32] <= beat;
+        default: snap_wdata[63:48] <= beat;
+      endcase
     end
   end
 

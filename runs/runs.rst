@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) for setup and at the fast corner (1.32 V, -40 C) for hold, with 5%
+derate and the specification's uncertainty, in ns. Before the clock tree the
+clocks are ideal, so hold is not yet repaired.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - `trial placement <trial_placement.rst>`_
+     - 552efde
+     - detailed placement
+     - +1.586
+     - 0
+     - -0.273
+     - not routed
+     - not routed
+     - die 5.277 mm2, 54% placed
