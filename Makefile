@@ -10,7 +10,7 @@ all: place
 
 # the landing checks, as CI runs them
 test:
-	scripts/run_checks.sh model function ci-place early
+	scripts/run_checks.sh model xcheck function ci-place early
 
 model:
 	$(PYTHON) -m pytest -q model
@@ -26,6 +26,7 @@ function:
 
 include flow/flow.mk
 -include flow/backend.mk
+include scripts/checks.mk
 
 # constraints and taps of the database that CI placed
 early: $(FLOW_BUILD)/global.odb
