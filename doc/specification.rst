@@ -361,8 +361,11 @@ over whole back-to-back passes (all segments and the inverse transform).
 
 Each datapath unit (capture, wipe-off, replica generator, both butterfly units,
 product unit, peak tracker) and each SRAM gets its clock through a clock_gate
-near the root, enabled only while that unit works, so every buffer of its tree
-stops when idle. A code write or a memory window read opens the gates that it
+near the root, so every buffer of its tree stops when idle. The gates of the pass
+units and their memories are open for a whole run of passes, and those of the
+capture and the snapshot for a capture too. Gating units inside a pass would lower
+full-load power and so raise the idle ratio, and would add enables to the
+timing-critical pass control. A code write or a memory window read opens the gates that it
 needs for its cycles. Two more gates serve registers that change only at an access
 or a pass end: on ``ctl_clk`` the register file and the held access payload, opened by
 their own write decode, and on ``clk`` the core's configuration copy, the result table
