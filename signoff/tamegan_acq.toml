@@ -2,10 +2,13 @@ include = "signoff/tamegan_acq.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+backend = "build/backend"
+
 [files]
 synth = "build/flow/tamegan_acq/1_synth.v"
-odb = "build/flow/tamegan_acq/6_final.odb"
-gds = "build/flow/tamegan_acq/6_final.gds"
+odb = "$backend/6_final.odb"
+gds = "$backend/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
@@ -30,6 +33,29 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
+# crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_req", "u_bridge.core_ack", "u_bridge.core_ready", "u_bridge.capture_busy", "u_bridge.pass_busy", "u_bridge.done", "u_bridge.err_busy", "u_bridge.err_illegal", "u_bridge.snapshot_valid", "u_bridge.codes_valid"]
+reason = "the access request, its acknowledge and the status levels, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "each reset reaches its own reset_sync and the other side's sync_cell, which turns it into a synchronous clear"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_*"]
+reason = "the access payload and configuration are loaded only when the request rises and hold still until the acknowledge, and the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_rdata"]
+reason = "the core read data is loaded with the acknowledge and holds still until the request falls, and the control side takes it on the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -37,7 +63,7 @@ stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
 

@@ -35,10 +35,16 @@ set_input_delay {*}$control_outside -min 0.0 [get_ports {reg_req reg_we reg_addr
 set_output_delay {*}$control_outside -max 12.5 [get_ports {reg_ack reg_rdata* irq_done}]
 set_output_delay {*}$control_outside -min 0.0 [get_ports {reg_ack reg_rdata* irq_done}]
 
-# the scan data ports carry nothing outside scan shift, where the shift mode
-# times them
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# scan ports
+# they carry nothing in this mode, and keep the shift budgets against both clocks
+set_input_delay {*}$core_outside -max 10.0 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+set_input_delay {*}$control_outside -max 10.0 -add_delay [get_ports scan_in*]
+set_input_delay {*}$control_outside -min 0.0 -add_delay [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+set_output_delay {*}$control_outside -max 10.0 -add_delay [get_ports scan_out*]
+set_output_delay {*}$control_outside -min 0.0 -add_delay [get_ports scan_out*]
 
 # control side to core
 # the request reaches the core only through the sync_cell u_req_sync
