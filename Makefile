@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/tamegan_acq.toml
 THREADS ?= 8
 
-.PHONY: all test model cases bench function early ci signoff clean
+.PHONY: all test model cases bench function early ci signoff signoff-run xcheck-final idle-power-final clean
 
 all: place
 
@@ -22,10 +22,10 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 include flow/flow.mk
--include flow/backend.mk
+include flow/backend.mk
 include scripts/checks.mk
 
 # constraints and taps of the database that CI placed
@@ -35,8 +35,19 @@ early: $(FLOW_BUILD)/global.odb
 ci:
 	bash .ci/run
 
-signoff: final
+# every stage to GDS and the views, the sign-off command, then the project's own
+# checks on the final netlist
+signoff: final views
+	scripts/run_checks.sh signoff-run scan-shift xcheck-final idle-power-final
+
+signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+
+xcheck-final:
+	scripts/xcheck.sh $(BACKEND_VIEWS)/tamegan_acq.v
+
+idle-power-final:
+	NETLIST=$(BACKEND_VIEWS)/tamegan_acq.v SPEF=$(BACKEND_BUILD)/6_final.nominal.spef scripts/idle_power.sh
 
 clean:
 	rm -rf build/flow build/backend build/signoff build/checks

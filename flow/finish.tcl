@@ -1,0 +1,87 @@
+source [file dirname [info script]]/backend.tcl
+
+set ::clock_tree_built 1
+set step $::env(BACKEND_STEP)
+
+# Extraction drops the router's patches from the database in memory, so the
+# routed parasitics come from a session of their own.
+if {$step eq "extract"} {
+  read_db $backend_build/route.odb
+  write_parasitics $backend_build/route
+  exit
+}
+
+load_design $backend_build/route.odb
+read_parasitics $backend_build/route
+report_slack route
+
+set block [ord::get_db_block]
+
+# repair on the routed wires
+# The routed extraction reads hold up to 0.3 ns worse than the global route
+# estimate where a gated tree meets the ungated register tree, and a few SRAM
+# inputs past the 0.6 ns slew limit, so the last misses are repaired here and
+# the nets they touch are routed again.
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "nets routed again after repair: $touched"
+global_route -end_incremental -congestion_report_file $reports/congestion_routed_repair.rpt
+detailed_routing
+check_placement -verbose
+write_db $backend_build/route_repaired.odb
+report_routing routed_repair
+
+# Fill without decap cells, whose Metal1 breaks M1.b beside routed wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  error "$floating supply pins are on no net"
+}
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $backend_build/6_final.odb
+write_def $backend_build/6_final.def
+write_parasitics $backend_build/6_final
+
+# routed timing
+read_parasitics $backend_build/6_final
+report_slack final
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  set path_delay [expr {[string match *slow $scene] ? "max" : "min"}]
+  report_checks -path_delay $path_delay -scenes $scene -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -format full_clock_expanded > $reports/final_${scene}.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

@@ -1,0 +1,59 @@
+source [file dirname [info script]]/backend.tcl
+
+set views $backend_build/views
+file mkdir $views
+set view $::env(BACKEND_STEP)
+
+# layout abstract and netlist
+if {$view eq "abstract"} {
+  read_db $backend_build/6_final.odb
+  write_abstract_lef -bloat_occupied_layers $views/$design_name.lef
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/$design_name.v
+  exit
+}
+
+# constraints, resolved against this layout's clock tree
+if {$view eq "constraints"} {
+  foreach lib [concat $::env(KIT_CELL_SLOW_LIB) $::env(KIT_MACRO_SLOW_LIBS)] {
+    read_liberty $lib
+  }
+  read_db $backend_build/6_final.odb
+  read_spef $backend_build/6_final.max.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(BACKEND_FUNC_SDC)
+  write_sdc -no_timestamp $views/$design_name.sdc
+  exit
+}
+
+# Each timing model is written with its own corner alone: with both corners
+# loaded, the fast model took the slow clock-to-output and hid hold misses
+# at the chip level.
+switch $view {
+  slow {
+    set libraries [concat $::env(KIT_CELL_SLOW_LIB) $::env(KIT_MACRO_SLOW_LIBS)]
+    set rc max
+  }
+  fast {
+    set libraries [concat $::env(KIT_CELL_FAST_LIB) $::env(KIT_MACRO_FAST_LIBS)]
+    set rc min
+  }
+  default {
+    error "unknown view $view"
+  }
+}
+foreach lib $libraries {
+  read_liberty $lib
+}
+read_db $backend_build/6_final.odb
+
+# write_timing_model counts a port's driving cell into every arc, and the
+# chip level brings its own drivers, so the block's are left out here.
+rename set_driving_cell set_driving_cell_in_block
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc $::env(BACKEND_FUNC_SDC)
+rename set_driving_cell {}
+rename set_driving_cell_in_block set_driving_cell
+
+read_spef $backend_build/6_final.$rc.spef
+write_timing_model -library_name ${design_name}_$view -cell_name $design_name $views/${design_name}_$view.lib
