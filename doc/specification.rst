@@ -376,3 +376,12 @@ These registers are never gated: the sequencer and core control state, the
 synchronizers and reset synchronizers on ``clk``, and the register port's
 handshake, read data, status synchronizers and interrupt flip-flops on
 ``ctl_clk``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fd13653, the last commit that changed ``rtl/``. From
+then on a functional change is made as an ECO: the RTL and scripts of the frozen
+design stay as they are, and the change is a patch that the build applies to a copy.
+At the freeze the die is 2814.72 x 1874.88 um (5.277 mm2) with a core of
+2774.40 x 1829.52 um, at a starting utilization of 52.05%.
