@@ -27,3 +27,12 @@ clocks are ideal, so hold is not yet repaired.
      - not routed
      - not routed
      - die 5.277 mm2, 54% placed
+   * - `first routed database <first_routed.rst>`_
+     - 552efde RTL, back-end stages before 877da00
+     - sign-off, every check
+     - -3.944
+     - -3.944
+     - -0.197
+     - 0
+     - 0
+     - die 5.278 mm2, 54.8% placed

@@ -1,0 +1,119 @@
+Tamegan-ACQ integration notes
+=============================
+
+Tamegan-ACQ is delivered as a hard block for one placement on the receiver chip.
+This note gives what chip integration needs beyond the interface manual: the
+views, the pins and their sides, power, clocks and resets, timing budgets and
+test.
+
+Views
+-----
+
+``make views`` writes every hand-off view into ``build/backend/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``tamegan_acq.gds``
+   * - abstract
+     - ``tamegan_acq.lef``
+   * - timing, slow corner (1.08 V, 125 C)
+     - ``tamegan_acq_slow.lib``
+   * - timing, fast corner (1.32 V, -40 C)
+     - ``tamegan_acq_fast.lib``
+   * - final netlist
+     - ``tamegan_acq.v``
+   * - constraints of the functional mode
+     - ``tamegan_acq.sdc``
+   * - parasitics at maximum and minimum RC
+     - ``tamegan_acq.max.spef``, ``tamegan_acq.min.spef``
+
+Each timing model is written in an OpenROAD session with its corner alone loaded,
+because with several corners loaded the fast model takes the slow clock-to-output
+times and hides hold misses at the chip level. The constraints of both modes are in
+``flow/constraints/``.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 2814.72 x 1874.88 um. Signal pins are on Metal3 on the
+west edge and on Metal2 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Placed
+   * - west
+     - ``smp_data``, ``smp_valid``
+     - between the snapshot memory and the middle row, facing the front end
+   * - north
+     - ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``, ``reg_*``, ``irq_done``
+     - over the gap between the second snapshot memory and the code memory
+   * - south
+     - ``scan_*``
+     - under the accumulator memory
+
+Signals are routed on Metal1 to Metal5 inside the block. TopMetal1 and TopMetal2
+carry the block's grid, so chip routing over the block may use only the layers
+above TopMetal2, which this kit does not have. Route around the block.
+
+Power
+-----
+
+VDD and VSS are pins on TopMetal2, on the block's straps of 2.2 um at a pitch of
+75.6 um, and the chip grid joins them from above or beside on TopMetal2. The
+static drop inside the block, fed at these pins, was 0.09% on the first routed
+database (run record of the first routed database). The specification's limit of
+3% per rail covers the chip grid and the block together, since the two drops add,
+so the chip's share is what the chip grid may drop before the block's pins.
+
+Clocks and resets
+-----------------
+
+``clk`` (85 MHz) and ``ctl_clk`` (40 MHz) are asynchronous, and every path between
+them is a synchronized or handshake-qualified crossing. Each clock's tree is built
+inside the block, so the chip delivers each clock to its pin with the chip's own
+insertion delay and the block adds about 2.9 ns (clk) and 1.4 ns (ctl_clk) at the
+slow corner. The port budgets below count from the mean clock arrival at the port
+registers.
+
+Each reset must be held for at least four ``ctl_clk`` periods (100 ns) with both
+clocks running. Resets assert asynchronously and are released through the block's
+own reset synchronizers, so they need no timing relation to either clock.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``smp_data``, ``smp_valid``
+     - ``clk``
+     - input arrives at most 4.7 ns after the clock edge
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``ctl_clk``
+     - input arrives at most 12.5 ns after the clock edge
+   * - ``reg_ack``, ``reg_rdata``, ``irq_done``
+     - ``ctl_clk``
+     - 12.5 ns left after the output changes
+   * - ``scan_in``, ``scan_out``
+     - shift clock
+     - 10 ns in and out at 25 MHz
+
+Inputs are timed as driven by ``sg13g2_buf_4``, and outputs with a load of 20 fF.
+
+Test
+----
+
+In shift mode ``scan_mode`` and ``scan_en`` are 1 and both clock ports carry the
+tester clock at 25 MHz. The eight chains run from ``scan_in[i]`` to
+``scan_out[i]``. Their order and length are listed in the back end's scan report.
+In functional mode ``scan_mode`` and ``scan_en`` must be tied to 0 at the chip.
