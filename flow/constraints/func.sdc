@@ -36,15 +36,14 @@ set_output_delay {*}$control_outside -max 12.5 [get_ports {reg_ack reg_rdata* ir
 set_output_delay {*}$control_outside -min 0.0 [get_ports {reg_ack reg_rdata* irq_done}]
 
 # scan ports
-# they carry nothing in this mode, and keep the shift budgets against both clocks
-set_input_delay {*}$core_outside -max 10.0 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
-set_input_delay {*}$control_outside -max 10.0 -add_delay [get_ports scan_in*]
-set_input_delay {*}$control_outside -min 0.0 -add_delay [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
-set_output_delay {*}$control_outside -max 10.0 -add_delay [get_ports scan_out*]
-set_output_delay {*}$control_outside -min 0.0 -add_delay [get_ports scan_out*]
+# scan_in reaches only the scan inputs of the first flip-flops, which scan_en = 0
+# does not select here, and scan_out only shows the last ones, so in this mode the
+# ports are quasi-static and the chains' two clock domains make them asynchronous;
+# they are bounded like a crossing, and the shift mode times them against its clock
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # control side to core
 # the request reaches the core only through the sync_cell u_req_sync
