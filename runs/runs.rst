@@ -36,3 +36,12 @@ clocks are ideal, so hold is not yet repaired.
      - 0
      - 0
      - die 5.278 mm2, 54.8% placed
+   * - `frozen RTL from a clean checkout <frozen_rtl.rst>`_
+     - 877da00, timing rerun with the constraints of bb8977b
+     - sign-off, every check
+     - -3.504 (scan only), functional +1.09
+     - -3.504
+     - -1.413 (scan ports), functional +0.049
+     - 0
+     - 0
+     - die 5.277 mm2, 54% placed

@@ -8,40 +8,47 @@ Doppler bins, with 1,024-point transforms in two butterfly units and a 24-bit
 coherent accumulator. It is a flat block on IHP SG13G2 at 85 MHz, with about 33,400
 standard cells and eight SRAM macros.
 
-![routed layout](runs/first_routed.png)
+![routed layout](runs/frozen_rtl.png)
 
-The picture is the first routed database (run record `runs/first_routed.rst`):
-snapshot and code memories in the north row, the accumulator and one work bank of
-each butterfly unit in the middle row, the other work banks in the south row, and
-the logic in the two channels between them.
+The picture is the routed block of the frozen RTL (run record
+`runs/frozen_rtl.rst`): snapshot and code memories in the north row, the
+accumulator and one work bank of each butterfly unit in the middle row, the other
+work banks in the south row, and the logic in the two channels between them.
 
-**Status: not signed off.** The RTL is frozen at commit fd13653. The first routed
-database, built from the RTL one fix before the freeze, passed DRC, LVS, routing,
-antennas, the grid and static IR drop. The whole sign-off run still fails on the
-items listed
-in `signoff/pending`: one scan path through a lockup latch in func mode, hold on
-SRAM inputs and late-stitched scan paths, three electrical limits, one clock pin's
-slew, the lockup latch itself, the mutant score, and the unrecorded figures.
+**Status: not signed off.** The RTL is frozen at commit fd13653. On its routed
+database every functional path meets timing at every corner, and equivalence, the
+RTL comparison, gate simulation, routing, antennas, LVS, crossings, electrical
+limits, the grid and static IR drop pass. What still fails is listed in
+`signoff/pending`: scan paths (a lockup latch path in func mode, hold at the scan
+ports in shift mode), one clock pin's slew, the lockup latch itself, the mutant
+score, `scan_out` unknown after reset in the four-state check, and the unrecorded
+figures.
+
+`make signoff THREADS=8` from a clean checkout reached the GDS and views in 70
+minutes (synthesis and placement on 8 threads, the back end on 4) and the sign-off
+command took about 45 minutes more on 8 threads.
 
 ## Targets
 
-Figures at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V,
--40 C) for hold, with 5% OCV, the specification's uncertainty and extracted
-parasitics, unless stated.
+Setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V,
+-40 C), with 5% OCV, the specification's uncertainty, propagated clocks and
+extracted parasitics, unless stated. The frozen-RTL run is `runs/frozen_rtl.rst`
+(commit 877da00 built, timing checked again with the constraints of commit
+bb8977b).
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 85 MHz, 11.764 ns | one scan-only path at -3.944 ns in func mode; every functional path met, worst +1.75 ns | first routed database, 552efde RTL |
-| Control clock | 40 MHz | met apart from the same path | first routed database |
-| Hold, every corner | met | -0.197 ns at the slow corner, -0.110 ns at the fast corner | first routed database |
+| Core clock | 85 MHz, 11.764 ns | every functional path met, worst +1.09 ns; one scan-only path at -3.504 ns | frozen RTL |
+| Control clock | 40 MHz | met | frozen RTL |
+| Hold | met at every corner | functional paths +0.049 ns; scan ports -1.413 ns in shift mode | frozen RTL |
+| Scan shift at 25 MHz, 8 chains | met | setup met; hold at the scan ports missed as above; flush passes through all 8 chains | frozen RTL |
 | Cycles per segment | at most 7,900 | 7,794 (`FIGURE segment_cycles`) | bench run workload, d2f7335 |
-| Standard cells | about 31,000 | 33,439 logic cells after synthesis (8% over) | first routed database |
-| Starting utilization | 52% | 52.05% | trial placement, 552efde |
-| Outline | rectangle near 1.5:1 | 2815.20 x 1874.88 um, 1.502:1 | first routed database |
+| Idle power | at most 15% of full load | 0.0793 (2.7 mW against 33.9 mW, standard cells) | frozen RTL, idle power script |
 | Static IR drop | 3% per rail | 0.09%, fed at the block's TopMetal2 pins | first routed database |
-| Idle power | at most 15% of full load | 0.080, an estimate on the clock-tree database | idle power script, 66c8905 |
-| Power over whole passes | | 46.5 mW, 13.5 mW of it in the SRAMs | first routed database |
-| DRC, LVS, antennas | clean | clean | first routed database |
+| Standard cells | about 31,000 | 33,550 logic cells after synthesis (8% over) | trial placement |
+| Starting utilization | 52% | 52.05% | frozen RTL |
+| Outline | rectangle near 1.5:1 | 2814.72 x 1874.88 um (5.277 mm2), 1.501:1 | frozen RTL |
+| DRC, LVS, antennas | clean | LVS and antennas clean; DRC clean on the first routed database | frozen RTL, first routed database |
 | Line and branch coverage | 90% each | 99.9% and 99.5% | first routed database |
 | Mutants caught | 85% of all, 70% of control | 76.7% and 70% | function check, 0db7653 |
 
