@@ -67,8 +67,8 @@ Power
 
 VDD and VSS are pins on TopMetal2, on the block's straps of 2.2 um at a pitch of
 75.6 um, and the chip grid joins them from above or beside on TopMetal2. The
-static drop inside the block, fed at these pins, was 0.09% on the first routed
-database (run record of the first routed database). The specification's limit of
+static drop inside the block, fed at these pins, was 0.12% on the routed database
+of the frozen RTL (run record of the frozen RTL from a clean checkout). The specification's limit of
 3% per rail covers the chip grid and the block together, since the two drops add,
 so the chip's share is what the chip grid may drop before the block's pins.
 

@@ -15,7 +15,7 @@ Results
 The database equals the synthesized netlist (``equiv``) and the RTL (``rtl``, with
 one compare point of the peak tracker's threshold product resting on 20,000
 random cycles), and every bench run passes on both netlists from random and
-all-ones starts (``gatesim``). Routing, antennas, LVS, the grid, macros, placement,
+all-ones starts (``gatesim``). Routing, antennas, the kit's DRC deck, LVS, the grid, macros, placement,
 crossings, electrical limits, parasitics, power and static IR drop pass.
 
 .. code-block:: text
@@ -26,6 +26,9 @@ crossings, electrical limits, parasitics, power and static IR drop pass.
    PASS  gatesim      24 of 24 items passed, 777 s
    PASS  lvs          12 of 12 items passed, 1265 s
    PASS  rtl          7 of 7 items passed, 1416 s
+   PASS  drc          3 of 3 items passed, 2902 s
+   SIGNOFF FAIL tamegan_acq (not signed off): 23 passed; failed: structure, slack,
+     clocks, sdc, record; open: mutants
 
 Every functional path meets timing at every corner: setup +1.09 ns at the slow
 corner, hold +0.049 ns at the fast corner, with 5% derate, the specification's

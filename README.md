@@ -17,8 +17,8 @@ work banks in the south row, and the logic in the two channels between them.
 
 **Status: not signed off.** The RTL is frozen at commit fd13653. On its routed
 database every functional path meets timing at every corner, and equivalence, the
-RTL comparison, gate simulation, routing, antennas, LVS, crossings, electrical
-limits, the grid and static IR drop pass. What still fails is listed in
+RTL comparison, gate simulation, routing, antennas, the kit's DRC deck, LVS,
+crossings, electrical limits, the grid and static IR drop pass. What still fails is listed in
 `signoff/pending`: scan paths (a lockup latch path in func mode, hold at the scan
 ports in shift mode), one clock pin's slew, the lockup latch itself, the mutant
 score, `scan_out` unknown after reset in the four-state check, and the unrecorded
@@ -44,12 +44,12 @@ bb8977b).
 | Scan shift at 25 MHz, 8 chains | met | setup met; hold at the scan ports missed as above; flush passes through all 8 chains | frozen RTL |
 | Cycles per segment | at most 7,900 | 7,794 (`FIGURE segment_cycles`) | bench run workload, d2f7335 |
 | Idle power | at most 15% of full load | 0.0793 (2.7 mW against 33.9 mW, standard cells) | frozen RTL, idle power script |
-| Static IR drop | 3% per rail | 0.09%, fed at the block's TopMetal2 pins | first routed database |
-| Standard cells | about 31,000 | 33,550 logic cells after synthesis (8% over) | trial placement |
+| Static IR drop | 3% per rail | 0.12%, fed at the block's TopMetal2 pins | frozen RTL |
+| Standard cells | about 31,000 | 33,602 logic cells after synthesis (8% over) | frozen RTL |
 | Starting utilization | 52% | 52.05% | frozen RTL |
 | Outline | rectangle near 1.5:1 | 2814.72 x 1874.88 um (5.277 mm2), 1.501:1 | frozen RTL |
-| DRC, LVS, antennas | clean | LVS and antennas clean; DRC clean on the first routed database | frozen RTL, first routed database |
-| Line and branch coverage | 90% each | 99.9% and 99.5% | first routed database |
+| DRC, LVS, antennas | clean | clean | frozen RTL |
+| Line and branch coverage | 90% each | 99.9% and 99.5% | frozen RTL |
 | Mutants caught | 85% of all, 70% of control | 76.7% and 70% | function check, 0db7653 |
 
 ## Layout of the repository
