@@ -49,8 +49,6 @@ $(BACKEND_BUILD)/6_final.odb: $(BACKEND_BUILD)/stamps/finish
 	$(call BACKEND_OPENROAD,finish,extract)
 	$(call BACKEND_OPENROAD,finish,final)
 
-$(BACKEND_BUILD)/6_final.def $(BACKEND_BUILD)/6_final.max.spef $(BACKEND_BUILD)/6_final.min.spef: $(BACKEND_BUILD)/6_final.odb
-
 # GDS
 # KLayout reads the LEF paths in its technology file from the DEF's folder.
 BACKEND_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
@@ -62,7 +60,7 @@ $(BACKEND_BUILD)/klayout.lyt: $(BACKEND_KLAYOUT)/sg13g2.lyt
 	  --reference-dir $(BACKEND_BUILD) --map-files $(BACKEND_KLAYOUT)/sg13g2.map
 	sed -i 's|<layer-properties_file>sg13g2.lyp<|<layer-properties_file>$(BACKEND_KLAYOUT)/sg13g2.lyp<|' $@
 
-$(BACKEND_BUILD)/6_final.gds: $(BACKEND_BUILD)/6_final.def $(BACKEND_BUILD)/klayout.lyt
+$(BACKEND_BUILD)/6_final.gds: $(BACKEND_BUILD)/6_final.odb $(BACKEND_BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  /usr/bin/time -a -o $(BACKEND_BUILD)/logs/times.txt -f "gds %e s %M kB" \
 	  klayout -zz -rd design_name=$(FLOW_DESIGN) -rd in_def=$(BACKEND_BUILD)/6_final.def \
@@ -83,10 +81,10 @@ $(BACKEND_VIEWS)/$(FLOW_DESIGN).lef: $(BACKEND_BUILD)/6_final.gds $(BACKEND_VIEW
 	cp $(BACKEND_BUILD)/6_final.min.spef $(BACKEND_VIEWS)/$(FLOW_DESIGN).min.spef
 	cp $(BACKEND_BUILD)/6_final.gds $(BACKEND_VIEWS)/$(FLOW_DESIGN).gds
 
-$(BACKEND_VIEWS)/$(FLOW_DESIGN)_%.lib: $(BACKEND_BUILD)/6_final.max.spef $(BACKEND_BUILD)/6_final.min.spef flow/views.tcl
+$(BACKEND_VIEWS)/$(FLOW_DESIGN)_%.lib: $(BACKEND_BUILD)/6_final.odb flow/views.tcl
 	$(call BACKEND_OPENROAD,views,$*)
 
-$(BACKEND_VIEWS)/$(FLOW_DESIGN).sdc: $(BACKEND_BUILD)/6_final.max.spef flow/views.tcl
+$(BACKEND_VIEWS)/$(FLOW_DESIGN).sdc: $(BACKEND_BUILD)/6_final.odb flow/views.tcl
 	$(call BACKEND_OPENROAD,views,constraints)
 
 # scan flush through every chain of the final netlist

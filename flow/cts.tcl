@@ -50,8 +50,9 @@ puts "SRAM clock pins taken off the tree: [llength [concat {*}[dict values $macr
 
 # tree
 # Leaf clusters of 8 keep every clock net within the kit's fanout limit of
-# 8. Buffers stay at sizes 4 and 8, since every tree buffer ahead of a gate
-# toggles while the block idles.
+# 8. Tree buffers stay at sizes 4 and 8, since every buffer ahead of a gate
+# toggles while the block idles. The root buffer, which the tree builder also
+# takes for its latency balancing chains, is size 16.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 -repair_clock_nets
 

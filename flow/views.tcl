@@ -25,9 +25,9 @@ if {$view eq "constraints"} {
   exit
 }
 
-# Each timing model is written with its own corner alone: with both corners
-# loaded, the fast model took the slow clock-to-output and hid hold misses
-# at the chip level.
+# Each timing model is written with its own corner alone. With both corners
+# loaded in one session, the fast model gets the slow clock-to-output, which
+# hides hold misses at the chip level.
 switch $view {
   slow {
     set libraries [concat $::env(KIT_CELL_SLOW_LIB) $::env(KIT_MACRO_SLOW_LIBS)]
