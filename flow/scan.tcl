@@ -156,6 +156,18 @@ proc output_net {inst} {
   return $net
 }
 
+proc has_reset {inst} {
+  set net [pin_net $inst RESET_B]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return [expr {[llength [$net getBTerms]] > 0}]
+  }
+  return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc place_by_port {inst port} {
   set pin_box [[$::block findBTerm $port] getBBox]
   $inst setLocation [$pin_box xMin] [[$::block getCoreArea] yMin]
@@ -173,6 +185,23 @@ set tie_cells {}
 for {set c 0} {$c < $scan_chains} {incr c} {
   lassign [lindex $chains $c] clk_part ctl_part
   set order [concat $clk_part $ctl_part]
+
+  # A chain ends on a flop with a reset, so that scan_out is known once the
+  # block leaves reset. The nearest such flop of the chain's own domain moves
+  # to the end, synchronizer stages aside.
+  for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+    set inst [lindex $order $i]
+    if {$domain($inst) ne $domain([lindex $order end])} {
+      break
+    }
+    if {[has_reset $inst] && ![dict exists $follower $inst] && [lsearch -exact $second_stages $inst] < 0} {
+      set order [concat [lreplace $order $i $i] [list $inst]]
+      break
+    }
+  }
+  if {![has_reset [lindex $order end]]} {
+    error "chain $c has no flop with a reset to end on"
+  }
 
   set port_net [[$block findBTerm "scan_in\[$c\]"] getNet]
   set first [lindex $order 0]
