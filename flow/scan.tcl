@@ -269,8 +269,15 @@ foreach inst $flops {
   connect $inst SCE $enable_net
 }
 
-# Tie cells that held scan_out low are left without loads.
-foreach tie [lsort -unique $tie_cells] {
+# Tie cells that held scan_out low are left without loads. They are removed
+# in name order, because the order of removal decides which ids later cells
+# take, and a list sorted by handle follows memory addresses that change
+# from run to run.
+set ties [dict create]
+foreach tie $tie_cells {
+  dict set ties [$tie getName] $tie
+}
+foreach tie [lmap name [lsort [dict keys $ties]] {dict get $ties $name}] {
   set output [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
   set net [$output getNet]
   if {$net eq "NULL" || [llength [loads_of $net]] == 0} {
