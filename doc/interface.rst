@@ -392,7 +392,8 @@ STATUS
 
 Bits 0 to 4, 6 and 7 are held in the core and reach ``STATUS`` through
 synchronizers. A change that no command caused (the end of a capture or a run)
-appears two to three ``ctl_clk`` cycles after it happens in the core. A write to
+appears two to three ``ctl_clk`` cycles after it happens in the core. Right after
+a control reset they read 0, for the time given under Resets. A write to
 ``STATUS`` is a core access that clears the core bits written with 1.
 ``ACCESS_LOST`` is held in the control domain and cleared by the same write.
 
@@ -526,10 +527,11 @@ acknowledged once, after the core has left reset, with read data 0, and
 have is cleared by the core reset. Firmware must repeat such an access.
 
 A core access that starts while the core is in reset waits, without ``reg_ack``,
-until the core has left reset, and then completes as usual. The control side
-learns of a core reset through a two-flop synchronizer. A core access that starts
-within three ``ctl_clk`` cycles after ``rst_n`` falls is therefore treated as
-pending at the reset and ends as a lost access.
+until the core has left reset, and then completes as usual at the edges given
+under Leaving reset. The control side learns of a core reset through a two-flop
+synchronizer. A core access that starts within three ``ctl_clk`` cycles after
+``rst_n`` falls is therefore treated as pending at the reset and ends as a lost
+access.
 
 A control reset (``ctl_rst_n``) alone:
 
@@ -550,3 +552,46 @@ after the reset ends.
 An access that arrives in the first cycle after either reset ends follows the
 rules above. A control register access is served at once, and a core access
 completes once both sides are out of reset.
+
+Leaving reset
+~~~~~~~~~~~~~
+
+The edges below are rising edges counted from the release, so that edge 1 of a
+clock is its first rising edge after the reset input rises. They follow from the
+two-flop reset and status synchronizers, with ``clk`` at 85 MHz and ``ctl_clk``
+at 40 MHz, and hold for every phase of the two clocks. In silicon a synchronizer
+whose input changes close to its clock edge can take one edge more, so each
+crossing on the path may add one edge of its own clock.
+
+After ``rst_n`` rises, the core leaves reset at ``clk`` edge 2, and its registers
+act from edge 3. The control side passes core accesses on again from the third
+``ctl_clk`` edge after ``clk`` edge 5, called edge H. Depending on the phase of the
+clocks, edge H is ``ctl_clk`` edge 4, 5 or 6. A core access waits for edge H if it
+was lost at the core reset, or if its ``reg_req`` rose before ``ctl_clk`` edge
+H - 1, which includes every access that started while the core was in reset.
+``reg_ack`` of the waiting access rises as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access waiting for the release
+     - ``reg_ack`` rises at
+     - ``ctl_clk`` edge after ``rst_n`` rises
+   * - lost at the core reset
+     - edge H
+     - 4 to 6
+   * - read of a core register, write of ``STATUS``
+     - 5 edges after H
+     - 9 to 11
+   * - write of ``COMMAND`` or ``CODE_DATA_HIGH``
+     - 7 edges after H
+     - 11 to 13
+
+A ``MEM_DATA_LOW`` read of a listed memory also waits for that memory.
+
+After ``ctl_rst_n`` rises, the control side leaves reset at ``ctl_clk`` edge 2 and
+takes a request from edge 3, so the first ``reg_ack`` can come at edge 4. The
+synchronizers of ``STATUS`` bits 0 to 4, 6 and 7 restart with the control reset.
+A ``STATUS`` read acknowledged at edge 4 therefore returns 0 in every bit, even
+where the core holds a 1. A read acknowledged at edge 5 or later returns these
+bits as the core holds them.
