@@ -47,3 +47,22 @@ compare-views:
 # TopMetal2 straps, at the full-load activity of idle-power-final
 edge-drop:
 	DATABASE=$(BACKEND_BUILD)/6_final.odb scripts/edge_drop.sh
+
+.PHONY: checksums check-checksums check-checksums-fault
+
+# stage checksums of the build, and against the release's record
+RELEASE_CHECKSUMS := runs/release_checksums.txt
+
+checksums:
+	scripts/checksums.sh
+
+check-checksums: checksums
+	scripts/compare_checksums.sh $(BACKEND_BUILD)/reports/checksums.txt $(RELEASE_CHECKSUMS)
+
+# the same comparison against a record whose GDS digest has one digit changed
+check-checksums-fault:
+	mkdir -p build/checks_own
+	sed -E '/^gds /s/ ([0-9a-f])/ \1x/' $(RELEASE_CHECKSUMS) >build/checks_own/checksums_bad.txt
+	! scripts/compare_checksums.sh $(BACKEND_BUILD)/reports/checksums.txt build/checks_own/checksums_bad.txt \
+	  >build/checks_own/checksums_bad.log
+	grep -qx "checksums: FAIL, first differing stage gds" build/checks_own/checksums_bad.log
