@@ -172,3 +172,46 @@ kept for up to eight passes, and ``PASSES`` is therefore limited to 8. The scan
 chains were first built across both clock domains, with one lockup latch where a
 chain changed clock. They now stay inside one domain, seven chains on ``clk`` and
 one on ``ctl_clk``. No round of failing cases has been worked on these changes.
+
+Mutant survivors
+----------------
+
+The draw of mutants over all modules leaves survivors that no bench run catches.
+They are kept here with the runs that tried them, because the score misses its
+bar while they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Six mutants survive every bench run, so the mutants check catches 24 of
+       the 30 drawn over all modules against a bar of 26. They invert the replica
+       load-done compare (acq_replica.sv line 183), drop the reset of the pass
+       carrier (acq_sequencer.sv line 94), hold the CODE read enable during
+       writes (sram_1p_1024x64.sv line 14), clear the first-segment flag at the
+       last segment (acq_sequencer.sv line 206), keep the segment counter
+       running outside a pass (acq_sequencer.sv line 293) and hold the access
+       gate open after a window access (acq_bridge.sv line 340).
+     - low
+     - None in the design, because no port shows any of the six. The wipe-off
+       always ends a load after the replica, the carrier, the flag and the count
+       are loaded again at the start of a run or pass before they are used,
+       every use of the code row follows a fresh read, and the open gate clocks
+       only registers that are idle or refilled before use. The RTL is frozen,
+       and the score stays on the pending list with three attempts for each
+       survivor.
+     - ``busy``: aborts in the loads of segments 0 and 1, then an idle longer
+       than the segment limit. ``core_reset``: a core reset in pass 1 followed
+       by an illegal and a legal start, a core reset with START just taken, two
+       single-segment passes from just before the code wrap, and an abort in
+       the inverse transform. ``codes``: window reads next to code writes, a
+       snapshot read and idle beats before arming. ``signs``: code writes as
+       the last core access before START. ``abort``: unit window reads before
+       and after a run. None of them catches a survivor.
+
