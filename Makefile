@@ -57,7 +57,7 @@ ci:
 # checks on the final netlist
 signoff: final views
 	scripts/run_checks.sh signoff-run check-scan-final scan-shift xcheck-final idle-power-final \
-	  check-views check-views-fault compare-views edge-drop
+	  check-views check-views-fault compare-views edge-drop check-checksums check-checksums-fault
 
 # RELEASE=1 applies the release bars
 signoff-run:

@@ -39,7 +39,15 @@ write_def $def" >"$work/$stage.tcl"
       openroad -no_init -exit -threads 1 "$work/$stage.tcl" >"$work/$stage.log" 2>&1
       sum=$(sha256sum "$def" | cut -d' ' -f1)
       rm -f "$def"
-      echo "$stage def $sum odb $(sha256sum "$file" | cut -d' ' -f1)" >>"$out.new"
+      # Antenna repair runs pin access on the new diodes in parallel, which
+      # numbers their access points in an order that changes from run to run.
+      # The DEF and every later database are unaffected, so only the DEF of
+      # this stage is compared.
+      if [ "$stage" = antenna ]; then
+        echo "$stage def $sum" >>"$out.new"
+      else
+        echo "$stage def $sum odb $(sha256sum "$file" | cut -d' ' -f1)" >>"$out.new"
+      fi
       ;;
     *)
       echo "$stage file $(sha256sum "$file" | cut -d' ' -f1)" >>"$out.new"
