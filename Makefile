@@ -34,6 +34,7 @@ function:
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include eco/eco1.mk
 
 # constraints and taps of the database that CI placed
 early: $(FLOW_BUILD)/global.odb

@@ -215,3 +215,79 @@ bar while they stand.
        the last core access before START. ``abort``: unit window reads before
        and after a run. None of them catches a survivor.
 
+ECO 1
+-----
+
+ECO 1 adds the sticky bits ``ACC_SATURATED`` and ``INVERSE_CLIPPED`` to
+``STATUS`` as a functional ECO on the release database. Its plan was checked in
+the same way before the work started, by working cases through it against the
+requirements and the released design. The RTL, model, document, testbench and
+constraint changes are the patches in eco/eco1, which ``make eco1-source``
+applies to a copy in build/eco1/source. The bench runs named below are those of
+the patched testbench, and the stage_clip case is written by the patched
+model/make_cases.py.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The new crossing is unconstrained. Timed with the released constraints, the
+       path from a new sticky flip-flop to its synchronizer matches none of the
+       bounded crossings, so it is timed as an ordinary ``clk`` to ``ctl_clk`` path
+       with nearest edges 12 ps apart (about -2.5 ns), and the crossings check
+       finds sources that are not listed.
+     - high
+     - The sticky flip-flops sit in the bridge on the ungated ``clk``, and each
+       reaches ``STATUS`` through its own sync_cell. The patched func.sdc and
+       shift.sdc add them to the bounded status crossings, and the ECO sign-off
+       configuration lists them as synchronizer crossings.
+     - slack, crossings, constrained and exceptions checks of the ECO sign-off
+       configuration, to be run on the ECO database
+   * - E2
+     - The ECO start is not the released layout. Two builds from the same scripts
+       already differ (setup +1.336 against +1.204 ns, hold totals before repair
+       -2.361 against -2.358 ns), so an ECO applied to a rebuild is applied to
+       other routing than was handed over, and the frozen check proves nothing
+       about the released GDS.
+     - medium
+     - The base build is made to repeat exactly, checksums of the released layout
+       are recorded, and the ECO build stops when the rebuilt start differs from
+       them.
+     - two clean builds compared by checksum, to be run and recorded in the run
+       record of the ECO
+   * - E3
+     - A ``STATUS`` read in the first ``ctl_clk`` cycle after a control reset shows
+       the bits held in the core as 0 although the core keeps them, because the
+       status synchronizers are cleared by the control reset. This holds for bits
+       2 to 4, 6 and 7 of release 1.0 and for the new bits.
+     - low
+     - The interface manual (section Resets, Leaving reset) states that a
+       ``STATUS`` read acknowledged at ``ctl_clk`` edge 4 after the control reset
+       returns these bits as 0, and a read acknowledged at edge 5 or later their
+       values. ECO 1 adds bits 8 and 9 to that list.
+     - ``strong``: reads requested 0 to 3 cycles after a control reset with both
+       new bits set, acknowledged at edges 4 and 5, then the bits kept
+   * - E4
+     - Clipping inside the inverse transform goes unflagged. With ``ACC_SHIFT`` 0,
+       inputs that fit 12 bits (a = 2047, b = 2047 + 2047j) still clip in the
+       inverse stages, while a bit set only at the inverse input stays 0.
+     - low
+     - ``INVERSE_CLIPPED`` is set by a clip at the inverse input and by a clip of
+       any inverse butterfly output. Only b' is watched, because a' cannot clip in
+       a halving stage and every inverse stage halves.
+     - ``strong``, case stage_clip (the inverse input fits at ``ACC_SHIFT`` 2,
+       inverse stage 0 and one forward output clip): the bit is read during the
+       run, after the segment and before ``DONE``, and matches the model at the
+       end. Model tests of a stage clip and of the stage_clip case.
+
+Apart from these rows, ``strong`` checks that a legal start and a core reset each
+clear both bits. For these checks ``ACC_SATURATED`` is set by a pass of 26
+segments on a constant snapshot with ``CODE_RATE`` 0, which saturates the
+accumulator in its last segment (a model test confirms the segment). The saturate
+case would need 99 segments for each such check.
