@@ -6,10 +6,10 @@ flat on IHP SG13G2, with its own clock trees, power grid and scan chains, and is
 handed over as the views below. The ports and registers are specified in the
 Tamegan-ACQ interface manual, and the function and floorplan in the Tamegan-ACQ
 specification. The figures in these notes come from the release run of release
-1.0 (run record of the release run).
+1.1 (run record of release 1.1).
 
 The block is not signed off. The release run of the sign-off command failed on
-one item, the mutant score of the testbench over all modules (23 of 30 caught
+one item, the mutant score of the testbench over all modules (24 of 30 caught
 against a bar of 26), which is listed with its reasons in ``signoff/pending``.
 All other checks of the command, and the project's own checks of the views,
 scan, four-state behaviour, idle power and drop, passed.
@@ -130,8 +130,8 @@ clocks, zero port delays, input transition and load:
      - +0.000
    * - input hold
      - smp_data, smp_valid (clk)
-     - 1.766
-     - 1.766
+     - 1.767
+     - 1.767
      - +0.000
      - 0.839
      - 0.839
@@ -146,11 +146,11 @@ clocks, zero port delays, input transition and load:
      - +0.000
    * - input hold
      - reg_req, reg_we, reg_addr, reg_wdata (ctl_clk)
-     - 0.798
-     - 0.798
+     - 0.799
+     - 0.799
      - +0.000
-     - 0.359
-     - 0.359
+     - 0.360
+     - 0.360
      - +0.000
    * - clock-to-output, maximum
      - reg_ack, reg_rdata, irq_done (ctl_clk)
@@ -194,11 +194,11 @@ clocks, zero port delays, input transition and load:
      - +0.000
    * - clock insertion, maximum
      - ctl_clk
-     - 1.331
-     - 1.331
+     - 1.332
+     - 1.332
      - +0.000
-     - 0.583
-     - 0.583
+     - 0.584
+     - 0.584
      - +0.000
 
 The times are in ns, without derating or uncertainty. An input setup or hold
@@ -316,11 +316,11 @@ the insertion below:
    * - ``ctl_clk``
      - slow
      - 1.251 ns
-     - 1.331 ns
+     - 1.332 ns
    * - ``ctl_clk``
      - fast
      - 0.562 ns
-     - 0.583 ns
+     - 0.584 ns
 
 The figures are rising-edge arrivals from an ideal edge at the block's clock pin,
 on the final database with extracted parasitics and without derating, from the
@@ -477,7 +477,7 @@ each window.
      - 8.0%
      - at most 15%
    * - clock network in the idle figure
-     - 2.01 mW (73% of it, 153 of 1,480 clock buffers toggling)
+     - 2.00 mW (73% of it, 153 of 1,480 clock buffers toggling)
      -
    * - SRAMs, full load
      - 13.46 mW

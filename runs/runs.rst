@@ -63,3 +63,21 @@ corner. Before the clock tree the clocks are ideal and hold is not yet repaired.
      - 0
      - 0
      - die 5.277 mm2, 52.05% at the start
+   * - `repeatable base build <repeatable_build.rst>`_
+     - 880003d, two clean checkouts (builds B and C)
+     - GDS and views, equal at every stage
+     - +1.328
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - die 5.277 mm2, 52.05% at the start
+   * - `release 1.1 <release_1.1.rst>`_
+     - fe78216, on build B's database
+     - sign-off with the release bars, all checks
+     - +1.328
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - die 5.277 mm2, 52.05% at the start

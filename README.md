@@ -8,48 +8,65 @@ Doppler bins, with 1,024-point transforms in two butterfly units and a 24-bit
 coherent accumulator. It is a flat block on IHP SG13G2 at 85 MHz, with 33,602
 logic cells after synthesis and eight SRAM macros.
 
-![routed layout](runs/release.png)
+![routed layout](runs/release_1.1.png)
 
-The picture is the final database of the release run (run record
-`runs/release.rst`): snapshot and code memories in the north row, the accumulator
-and one work bank of each butterfly unit in the middle row, the other work banks in
-the south row, and the logic in the two channels between them.
+The picture is the final database of release 1.1 (run record
+`runs/release_1.1.rst`): snapshot and code memories in the north row, the
+accumulator and one work bank of each butterfly unit in the middle row, the other
+work banks in the south row, and the logic in the two channels between them.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 81b0f67. `make signoff RELEASE=1` builds every stage to GDS
+Release 1.1 is commit fe78216. `make signoff RELEASE=1` builds every stage to GDS
 and the hand-off views, runs the sign-off command with the release bars, and runs
-the project's own checks. The figures below come from such a build into an empty
-build folder. A build from a fresh clone of 81b0f67 was not repeated. The closure
-run, a fresh clone with the same stages to GDS, gave the figures recorded in
-`runs/signoff.csv`, and the release run lies within 2% of them. The hand-off
-views and their use are described in `doc/integration.rst`.
+the project's own checks, including a comparison of every stage's database with
+the release's checksums in `runs/release_checksums.txt`. The hand-off views and
+their use are described in `doc/integration.rst`.
 
 **The block is not signed off.** The release run of the sign-off command ended
-SIGNOFF FAIL with 29 checks passed and one failed: the mutant score of the draw
-over all modules, 23 of 30 caught against a bar of 26. It is the one open item in
-`signoff/pending`, where the argument for each of the seven survivors is given.
-The seven survivors were given tests at the ports and none was caught. Every other
-check of the command passes, and so do all of the project's own checks on the
-final database and netlist.
+SIGNOFF FAIL with 28 checks passed and one failed: the mutant score of the draw
+over all modules, 24 of 30 caught against a bar of 26. It is the one open item in
+`signoff/pending`. Each of the six survivors was given three attempts at the
+ports, and the pending row says what each attempt drove and why no port shows the
+change. The command's proofs stop on their CPU limit for every survivor. Every
+other check of the command passes, and so do all of the project's own checks on
+the final database and netlist.
 
-From an empty build folder the release build reached the GDS in 2 hours 16
-minutes (synthesis and placement on 8 threads, the back end on 4), and the
-sign-off command took 38 minutes more on 8 threads.
+The build repeats exactly. Two builds from clean checkouts gave the same database
+at every stage (run record `runs/repeatable_build.rst`). Release 1.0 did not:
+its scan stage removed tie cells in the order of their memory addresses, which
+changed the ids of later cells and with them the detailed routing. The checksums
+of the release database are:
+
+| Item | SHA-256 |
+| --- | --- |
+| final database as DEF (`write_def`) | `a14c14c000e82ffd71b6feaccb7649fbb99408156a3562d9f53dcce3bb1a5d34` |
+| final database file (`6_final.odb`) | `74997b6b48ffa80f1cdaf729ea1fead6731a63e597dca59d4d50857e963cf190` |
+| GDS with the dates of its BGNLIB and BGNSTR records cleared | `a83d3d95e2f4d17f33486a4e555d759370eaae64209185b36d73ab37a159fb7a` |
+
+One step of the tools does not repeat byte for byte: antenna repair runs pin
+access on its new diodes in parallel, and their access points are numbered in an
+order that changes from run to run. The antenna stage's database file therefore
+differs between builds (653 bytes in builds B and C), while its DEF and every
+later database are equal. The checksums compare that stage by its DEF alone.
+
+A build into an empty folder reached the views in 2 hours 7 minutes on a loaded
+machine (synthesis and placement on 8 threads, the back end on 4), and the
+sign-off command took 48 minutes more on 8 threads.
 
 ## Targets
 
 Setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V,
 -40 C), with 5% OCV, the specification's uncertainty, propagated clocks and
 extracted parasitics, unless stated. All figures are from the release run of
-release 1.0 (`runs/release.rst`). The logic cell count is the sign-off
+release 1.1 (`runs/release_1.1.rst`). The logic cell count is the sign-off
 command's count of the synthesized netlist with buffers and tie cells left out
 (43,650 cells in all). The floorplan stage removes the buffers of the technology
 mapper.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 85 MHz, 11.764 ns | met, worst setup +1.204 ns | sign-off |
+| Core clock | 85 MHz, 11.764 ns | met, worst setup +1.328 ns | sign-off |
 | Control clock | 40 MHz | met | sign-off |
 | Hold | met at every corner | met, worst +0.049 ns at the fast corner | sign-off |
 | Scan shift at 25 MHz, 8 chains | met | met; 7 clk chains of 585 or 586 flip-flops, 1 ctl_clk chain of 651, flush passes through all 8 | sign-off, scan checks |
@@ -60,9 +77,9 @@ mapper.
 | Standard cells | about 31,000 | 33,602 logic cells after synthesis (8% over), 44,601 placed cells at the end | sign-off |
 | Starting utilization | 52% | 52.05% | floorplan |
 | Outline | rectangle near 1.5:1 | 2814.72 x 1874.88 um (5.277 mm2), 1.501:1 | sign-off |
-| DRC, LVS, antennas | clean | clean (590 rules of the kit's deck in the release run, 862 in the closure run; 191,728 instances compared); density not checked and no metal fill; the SRAM interiors, which are the kit's, not checked | sign-off |
+| DRC, LVS, antennas | clean | clean (590 rules of the kit's deck in the release run, 862 in the closure run of release 1.0; 191,728 instances compared); density not checked and no metal fill; the SRAM interiors, which are the kit's, not checked | sign-off |
 | Line and branch coverage | 90% each | 99.9% and 99.5% | sign-off |
-| Mutants caught | 85% of all, 70% of control | 76.7% (23 of 30), **missed**, and 75% (15 of 20) | sign-off |
+| Mutants caught | 85% of all, 70% of control | 80.0% (24 of 30), **missed**, and 75% (15 of 20) | sign-off |
 | Hand-off views | GDS, LEF, slow and fast Liberty, netlist, SDC of both modes, SPEF | built; read back with no warning; models within 3 ps of flat timing at the ports | view checks |
 
 ## Layout of the repository
@@ -95,7 +112,8 @@ and pytest, which `.ci/run` installs when it is missing.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make views` | scan stitching, clock tree, routing, the ECO repair on the routed database, fill, GDS and the hand-off views (LEF, Liberty, netlist, SDC of both modes, SPEF) |
-| `make signoff` | every stage to GDS and the views, the whole sign-off run, then the project's checks: scan chains, scan flush, four-state check and idle power ratio on the final netlist, the views read back (and a damaged copy seen failing), the timing models against flat timing, and the drop with the grid fed at its strap ends |
+| `make signoff` | every stage to GDS and the views, the whole sign-off run (`RELEASE=1` applies the release bars), then the project's checks: scan chains, scan flush, four-state check and idle power ratio on the final netlist, the views read back (and a damaged copy seen failing), the timing models against flat timing, the drop with the grid fed at its strap ends, and every stage's checksums against the release's record (and a damaged record seen failing) |
+| `make eco1-source` | applies the patches of ECO 1 (STATUS bits 8 and 9) to a copy of the sources under `build/eco1/source`; the ECO's physical stages are not part of the repository yet |
 | `make unit` | the unit benches |
 
 `build/` holds every result and may be a link to a cache folder.
