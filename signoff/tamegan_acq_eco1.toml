@@ -2,6 +2,22 @@ include = "signoff/tamegan_acq_eco1.limits.toml"
 design = "build/eco1/source/design.json"
 patience = 4
 
+[vars]
+start = "build/backend"
+eco = "build/eco1/backend"
+
+[files]
+synth = "build/eco1/flow/1_synth.v"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
+
+# the ECO adds cells to the release's final layout and moves none of its own
+[frozen]
+start = "$start/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_bridge.acc_saturated*", "u_bridge.inverse_clipped*", "u_regs.u_acc_saturated_sync.*", "u_regs.u_inverse_clipped_sync.*", "u_unit0.lower_clip_6*"]
+reason = "the seven flops that ECO 1 adds (the two sticky clipping bits, their two-flop synchronizers and the butterfly clip register) are new sinks of the clock tree, each on a leaf net that had room"
+
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib" }

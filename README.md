@@ -113,7 +113,8 @@ and pytest, which `.ci/run` installs when it is missing.
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make views` | scan stitching, clock tree, routing, the ECO repair on the routed database, fill, GDS and the hand-off views (LEF, Liberty, netlist, SDC of both modes, SPEF) |
 | `make signoff` | every stage to GDS and the views, the whole sign-off run (`RELEASE=1` applies the release bars), then the project's checks: scan chains, scan flush, four-state check and idle power ratio on the final netlist, the views read back (and a damaged copy seen failing), the timing models against flat timing, the drop with the grid fed at its strap ends, and every stage's checksums against the release's record (and a damaged record seen failing) |
-| `make eco1-source` | applies the patches of ECO 1 (STATUS bits 8 and 9) to a copy of the sources under `build/eco1/source`; the ECO's physical stages are not part of the repository yet |
+| `make eco1-source` | applies the patches of ECO 1 (STATUS bits 8 and 9) to a copy of the sources under `build/eco1/source` |
+| `make eco1` | synthesizes the patched RTL, checks the release database against its checksums, and runs the ECO's stages on it to GDS and views; so far tried only on a copy of the release 1.0 database (`runs/eco1_trial.rst`), and not part of `make signoff` yet |
 | `make unit` | the unit benches |
 
 `build/` holds every result and may be a link to a cache folder.
