@@ -9,22 +9,25 @@ stage checksums of its database in ``runs/release_checksums.txt``.
 
 .. image:: release_1.1.png
 
-The database is the one of builds B and C, two builds of clean checkouts of
-880003d that agree at every stage. The commits from 880003d to fe78216 change
-no input of a stage to GDS, and ``make signoff RELEASE=1`` in a clean checkout
-of fe78216 on build B's folder reran no stage, since the stages rerun on a
-change of their inputs' content. It then ran the sign-off command with the
-release bars on 8 threads (48 minutes on a loaded machine) and every project
-check. The sign-off command could not compare the lock there, because that
-checkout had no lock folder beside it, and reported the check as not applicable.
+The release run is ``make signoff RELEASE=1`` in a clean checkout of fe78216 with
+an empty build folder and an empty home folder. It built every stage to GDS in 2
+hours 6 minutes (synthesis and placement on 8 threads, the back end on 4), and
+the stage checksums of its database equal those of builds B and C at every stage,
+so three builds from clean checkouts have given the same database. It then ran
+the sign-off command with the release bars on 8 threads (40 minutes) and every
+project check. An earlier ``make signoff RELEASE=1`` in a clean checkout of
+fe78216 on build B's folder reran no stage and gave the same figures, apart from
+the bench's run time, and its lock check found nothing to compare and was not
+applicable.
 
 Verdict
 -------
 
 .. code-block:: text
 
-   FAIL  mutants      1 of 2 items passed, 2885 s
-   SIGNOFF FAIL tamegan_acq (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  mutants      1 of 2 items passed, 2386 s
+   SIGNOFF FAIL tamegan_acq (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
 The mutant score of the draw over all modules is 24 of 30, against a bar of 26.
 The new reset-release check of the bench catches the first stage of the core
@@ -77,7 +80,7 @@ Figures
      - 24 of 30, 15 of 20
    * - bench runs, wall time of the 12 runs
      - 42.6 s
-     - 25.5 s
+     - 23.6 s
    * - logic cells after synthesis, placed cells
      - 33,602, 44,601
      - 33,602, 44,601
@@ -134,5 +137,5 @@ Not checked
 - The GDS has no metal fill, and the release run checked no density.
 - The drop at the strap ends treats the SRAMs' internal grids as ideal.
 - The views were not read by a chip-level flow.
-- The bench check, which also compiles the bench, took 145 s on the loaded
-  machine. The 12 runs themselves took 25.5 s.
+- The bench check, which also compiles the bench, took 119 s. The 12 runs
+  themselves took 23.6 s.

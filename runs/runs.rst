@@ -73,7 +73,7 @@ corner. Before the clock tree the clocks are ideal and hold is not yet repaired.
      - 0
      - die 5.277 mm2, 52.05% at the start
    * - `release 1.1 <release_1.1.rst>`_
-     - fe78216, on build B's database
+     - fe78216, clean checkout, empty build folder
      - sign-off with the release bars, all checks
      - +1.328
      - 0
@@ -81,3 +81,21 @@ corner. Before the clock tree the clocks are ideal and hold is not yet repaired.
      - 0
      - 0
      - die 5.277 mm2, 52.05% at the start
+   * - `ECO 1 trial <eco1_trial.rst>`_
+     - ddcb922 scripts, copy of the release 1.0 database
+     - ECO to GDS, partial sign-off (layout and logic)
+     - +0.484
+     - 0
+     - +0.052
+     - 0
+     - 0 (router)
+     - 30 cells added
+   * - `ECO 1 <eco1.rst>`_
+     - ddcb922, release 1.1 database
+     - ECO to GDS, partial sign-off (layout and logic)
+     - +0.445
+     - 0
+     - +0.053
+     - 0
+     - 0 (router)
+     - 30 cells added

@@ -24,7 +24,7 @@ the release's checksums in `runs/release_checksums.txt`. The hand-off views and
 their use are described in `doc/integration.rst`.
 
 **The block is not signed off.** The release run of the sign-off command ended
-SIGNOFF FAIL with 28 checks passed and one failed: the mutant score of the draw
+SIGNOFF FAIL with 29 checks passed and one failed: the mutant score of the draw
 over all modules, 24 of 30 caught against a bar of 26. It is the one open item in
 `signoff/pending`. Each of the six survivors was given three attempts at the
 ports, and the pending row says what each attempt drove and why no port shows the
@@ -32,8 +32,9 @@ change. The command's proofs stop on their CPU limit for every survivor. Every
 other check of the command passes, and so do all of the project's own checks on
 the final database and netlist.
 
-The build repeats exactly. Two builds from clean checkouts gave the same database
-at every stage (run record `runs/repeatable_build.rst`). Release 1.0 did not:
+The build repeats exactly. Two builds from clean checkouts, and the release run
+after them, gave the same database at every stage (run records
+`runs/repeatable_build.rst` and `runs/release_1.1.rst`). Release 1.0 did not:
 its scan stage removed tie cells in the order of their memory addresses, which
 changed the ids of later cells and with them the detailed routing. The checksums
 of the release database are:
@@ -50,9 +51,9 @@ order that changes from run to run. The antenna stage's database file therefore
 differs between builds (653 bytes in builds B and C), while its DEF and every
 later database are equal. The checksums compare that stage by its DEF alone.
 
-A build into an empty folder reached the views in 2 hours 7 minutes on a loaded
-machine (synthesis and placement on 8 threads, the back end on 4), and the
-sign-off command took 48 minutes more on 8 threads.
+The release run, from a clean checkout into an empty build folder, reached the
+GDS in 2 hours 6 minutes (synthesis and placement on 8 threads, the back end on
+4), and the sign-off command took 40 minutes more on 8 threads.
 
 ## Targets
 
@@ -114,7 +115,7 @@ and pytest, which `.ci/run` installs when it is missing.
 | `make views` | scan stitching, clock tree, routing, the ECO repair on the routed database, fill, GDS and the hand-off views (LEF, Liberty, netlist, SDC of both modes, SPEF) |
 | `make signoff` | every stage to GDS and the views, the whole sign-off run (`RELEASE=1` applies the release bars), then the project's checks: scan chains, scan flush, four-state check and idle power ratio on the final netlist, the views read back (and a damaged copy seen failing), the timing models against flat timing, the drop with the grid fed at its strap ends, and every stage's checksums against the release's record (and a damaged record seen failing) |
 | `make eco1-source` | applies the patches of ECO 1 (STATUS bits 8 and 9) to a copy of the sources under `build/eco1/source` |
-| `make eco1` | synthesizes the patched RTL, checks the release database against its checksums, and runs the ECO's stages on it to GDS and views; so far tried only on a copy of the release 1.0 database (`runs/eco1_trial.rst`), and not part of `make signoff` yet |
+| `make eco1` | synthesizes the patched RTL, checks the release database against its checksums, and runs the ECO's stages on it to GDS and views; run once on the release 1.1 database with a partial sign-off (`runs/eco1.rst`), and not part of `make signoff` yet |
 | `make unit` | the unit benches |
 
 `build/` holds every result and may be a link to a cache folder.
