@@ -18,6 +18,26 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_bridge.acc_saturated*", "u_bridge.inverse_clipped*", "u_regs.u_acc_saturated_sync.*", "u_regs.u_inverse_clipped_sync.*", "u_unit0.lower_clip_6*"]
 reason = "the seven flops that ECO 1 adds (the two sticky clipping bits, their two-flop synchronizers and the butterfly clip register) are new sinks of the clock tree, each on a leaf net that had room"
 
+# ECO 1's own targets, each at most twice its estimate (run record of ECO 1 on
+# the release 1.1 database, section Goals): the netlist patch that eco1_patch.py
+# computes from the two syntheses adds 30 cells and removes none, and the trial
+# on the release 1.0 database rerouted 188 nets for the same patch
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 376
+
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib" }
