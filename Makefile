@@ -10,7 +10,7 @@ all: place
 
 # the landing checks, as CI runs them
 test:
-	scripts/run_checks.sh model unit xcheck function ci-place ci-scan early
+	scripts/run_checks.sh model unit xcheck function ci-place ci-scan early eco1-bench
 
 model:
 	$(PYTHON) -m pytest -q model
@@ -54,11 +54,14 @@ ci-scan: $(PLACED_ODB)
 ci:
 	bash .ci/run
 
-# every stage to GDS and the views, the sign-off command, then the project's own
-# checks on the final netlist
-signoff: final views
-	scripts/run_checks.sh signoff-run check-scan-final scan-shift xcheck-final idle-power-final \
-	  check-views check-views-fault compare-views edge-drop check-checksums check-checksums-fault
+# every stage to GDS and the views of the release database, then ECO 1 on it;
+# the sign-off command on both configurations side by side, then the project's
+# own checks on each final database and netlist
+RELEASE_CHECKS := check-scan-final scan-shift xcheck-final idle-power-final check-views check-views-fault \
+  compare-views edge-drop check-checksums check-checksums-fault
+
+signoff: final views eco1 eco1-synth
+	scripts/run_checks.sh signoff-run+eco1-signoff-run $(RELEASE_CHECKS) $(ECO1_OWN_CHECKS)
 
 # RELEASE=1 applies the release bars
 signoff-run:

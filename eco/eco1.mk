@@ -75,7 +75,7 @@ $(ECO1_BACKEND)/reports/start_checksums.rpt: $(ECO1_BACKEND)/stamps/start
 	@mkdir -p $(dir $@)
 	rm -f $@
 	BACKEND_BUILD=$(ECO1_START_BUILD) FLOW_BUILD=$(ECO1_START_FLOW) CHECKSUMS=$(ECO1_BACKEND)/reports/start_checksums.txt \
-	  scripts/checksums.sh
+	  CHECKSUM_WORK=$(ECO1_BACKEND)/start_checksums scripts/checksums.sh
 	scripts/compare_checksums.sh $(ECO1_BACKEND)/reports/start_checksums.txt $(ECO1_RELEASE_CHECKSUMS) >$@.new \
 	  || (cat $@.new; rm -f $@.new; exit 1)
 	mv $@.new $@
@@ -168,3 +168,57 @@ $(ECO1_VIEWS)/$(FLOW_DESIGN)_%.lib: $(ECO1_BACKEND)/6_final.odb flow/views.tcl
 
 $(ECO1_VIEWS)/$(FLOW_DESIGN)_%.sdc: $(ECO1_BACKEND)/6_final.odb flow/views.tcl $(ECO1_FUNC_SDC) $(ECO1_SHIFT_SDC)
 	$(call ECO1_OPENROAD,views,constraints_$*,flow/views.tcl)
+
+# checks of the ECO configuration: lock, design and bench on the patched copy
+# (in make test), the whole command, and the project's own checks on the ECO's
+# final database and netlist, each in a work folder of its own
+ECO1_CONFIG := signoff/tamegan_acq_eco1.toml
+ECO1_DESIGN := $(ECO1_SOURCE)/design.json
+ECO1_CHECKS := build/checks_own/eco1
+ECO1_OWN_CHECKS := eco1-check-scan eco1-scan-shift eco1-xcheck eco1-idle-power \
+  eco1-check-views eco1-compare-views eco1-edge-drop eco1-check-checksums
+
+.PHONY: eco1-bench eco1-signoff-run eco1-check-scan eco1-scan-shift eco1-xcheck eco1-idle-power \
+  eco1-check-views eco1-compare-views eco1-edge-drop eco1-checksums eco1-check-checksums
+
+eco1-bench: eco1-source
+	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
+
+# RELEASE=1 applies the release bars
+eco1-signoff-run: eco1 eco1-synth
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(THREADS) $(if $(RELEASE),--release)
+
+# chain structure; the seven flops that the ECO adds are plain flops and join no chain
+eco1-check-scan: eco1
+	CHECK_DATABASE=$(ECO1_BACKEND)/6_final.odb $(call FLOW_OPENROAD,scripts/check_scan.tcl,check_scan_eco1)
+
+# scan flush through every chain, which the ECO leaves as released
+eco1-scan-shift: eco1
+	scripts/scan_shift.sh $(ECO1_VIEWS)/$(FLOW_DESIGN).v $(ECO1_BACKEND)/reports/scan_chains.rpt $(ECO1_CHECKS)/scan_shift
+
+eco1-xcheck: eco1
+	DESIGN_JSON=$(ECO1_DESIGN) XCHECK_WORK=$(ECO1_CHECKS)/xcheck scripts/xcheck.sh $(ECO1_VIEWS)/$(FLOW_DESIGN).v
+
+eco1-idle-power: eco1
+	DESIGN_JSON=$(ECO1_DESIGN) FUNC_SDC=$(ECO1_FUNC_SDC) IDLE_POWER_WORK=$(ECO1_CHECKS)/idle_power \
+	  NETLIST=$(ECO1_VIEWS)/$(FLOW_DESIGN).v SPEF=$(ECO1_BACKEND)/6_final.nominal.spef scripts/idle_power.sh
+
+eco1-check-views: eco1
+	DATABASE=$(ECO1_BACKEND)/6_final.odb CHECK_WORK=$(ECO1_CHECKS)/check_views scripts/check_views.sh $(ECO1_VIEWS)
+
+eco1-compare-views: eco1
+	DATABASE=$(ECO1_BACKEND)/6_final.odb COMPARE_WORK=$(ECO1_CHECKS)/compare_views scripts/compare_views.sh $(ECO1_VIEWS)
+
+# at the full-load activity of eco1-idle-power
+eco1-edge-drop: eco1
+	DATABASE=$(ECO1_BACKEND)/6_final.odb SAIF=$(ECO1_CHECKS)/idle_power/full.pins.saif FUNC_SDC=$(ECO1_FUNC_SDC) \
+	  EDGE_DROP_WORK=$(ECO1_CHECKS)/edge_drop scripts/edge_drop.sh
+
+# stage checksums of the ECO against the record of ECO 1's runs
+ECO1_RECORDED_CHECKSUMS := runs/eco1_checksums.txt
+
+eco1-checksums: eco1
+	CHECKSUM_STAGES=eco1 FLOW_BUILD=$(ECO1_FLOW) BACKEND_BUILD=$(ECO1_BACKEND) scripts/checksums.sh
+
+eco1-check-checksums: eco1-checksums
+	scripts/compare_checksums.sh $(ECO1_BACKEND)/reports/checksums.txt $(ECO1_RECORDED_CHECKSUMS)

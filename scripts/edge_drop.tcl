@@ -12,7 +12,7 @@ foreach macro $macros {
 read_db $::env(EDGE_DROP_DATABASE)
 read_spef $::env(EDGE_DROP_SPEF)
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+read_sdc $::env(EDGE_DROP_SDC)
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 

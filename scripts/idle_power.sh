@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
-# usage: scripts/idle_power.sh, with DATABASE=placed.odb, or NETLIST=final.v and SPEF=final.spef
+# usage: scripts/idle_power.sh, with DATABASE=placed.odb, or NETLIST=final.v and SPEF=final.spef;
+# DESIGN_JSON names the design whose RTL and bench run (design.json), FUNC_SDC its
+# functional constraints (flow/constraints/func.sdc), IDLE_POWER_WORK the work folder
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,7 +15,9 @@ fail() {
 database=${DATABASE:-build/flow/tamegan_acq/placed.odb}
 netlist=${NETLIST:-}
 spef=${SPEF:-}
-work=build/checks_own/idle_power
+design=${DESIGN_JSON:-design.json}
+func_sdc=${FUNC_SDC:-flow/constraints/func.sdc}
+work=${IDLE_POWER_WORK:-build/checks_own/idle_power}
 threads=4
 
 for variable in PDK_ROOT FLOW_HOME; do
@@ -40,7 +44,17 @@ sram_models=(
   "$sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   "$sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
-for file in "$cell_lib" "${sram_models[@]}" tb/tamegan_acq_tb.sv design.json flow/constraints/func.sdc; do
+for file in "$cell_lib" "${sram_models[@]}" "$design" "$func_sdc"; do
+  [ -s "$file" ] || fail "missing $file"
+done
+# the bench and its defines, from the design
+read -ra bench_files < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+mapfile -t bench_defines < <(python3 -c '
+import json, sys
+for name, value in json.load(open(sys.argv[1]))["bench"].get("defines", {}).items():
+    print(f"-D{name}={value}")' "$design")
+[ "${#bench_files[@]}" -gt 0 ] || fail "$design names no bench file"
+for file in "${bench_files[@]}"; do
   [ -s "$file" ] || fail "missing $file"
 done
 
@@ -50,12 +64,12 @@ started=$(date +%s)
 
 # workload run and clock from design.json
 read -r period workload < <(python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, sys
+design = json.load(open(sys.argv[1]))
 runs = [run for run in design["bench"]["plusargs"] if "test=workload" in run]
-print(design["clocks"][0]["period_ns"], runs[0] if runs else "")')
-[ -n "$workload" ] || fail "design.json has no workload run"
-read -ra rtl_files < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+print(design["clocks"][0]["period_ns"], runs[0] if runs else "")' "$design")
+[ -n "$workload" ] || fail "$design has no workload run"
+read -ra rtl_files < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 # gate-level netlist
 if [ -n "$database" ]; then
@@ -70,12 +84,12 @@ yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func $cell_lib; writ
   || fail "yosys could not write the cell models"
 
 # RTL run for the windows, built beside the gate-level model
-verilator_flags=(--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 2)
+verilator_flags=(--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL "${bench_defines[@]}" -j 2)
 verilator "${verilator_flags[@]}" --top-module tamegan_acq_tb -Mdir "$work/rtl" -o sim \
-  "${sram_models[@]}" scripts/idle_power.sv "${rtl_files[@]}" tb/tamegan_acq_tb.sv >"$work/rtl_build.log" 2>&1 &
+  "${sram_models[@]}" scripts/idle_power.sv "${rtl_files[@]}" "${bench_files[@]}" >"$work/rtl_build.log" 2>&1 &
 rtl_build=$!
 verilator "${verilator_flags[@]}" --trace-saif --trace-underscore --top-module idle_power_tb -Mdir "$work/gates" -o sim \
-  scripts/idle_power.vlt "${sram_models[@]}" "$PWD/$work/cells.v" "$netlist" scripts/idle_power.sv tb/tamegan_acq_tb.sv \
+  scripts/idle_power.vlt "${sram_models[@]}" "$PWD/$work/cells.v" "$netlist" scripts/idle_power.sv "${bench_files[@]}" \
   >"$work/gates_build.log" 2>&1 &
 gates_build=$!
 wait $rtl_build || fail "the RTL bench did not build, see $work/rtl_build.log"
@@ -121,7 +135,7 @@ for run in rtl idle; do
 done
 
 # power
-IDLE_POWER_DATABASE=$database IDLE_POWER_NETLIST=$netlist IDLE_POWER_SPEF=$spef IDLE_POWER_WORK=$work \
+IDLE_POWER_DATABASE=$database IDLE_POWER_SDC=$func_sdc IDLE_POWER_NETLIST=$netlist IDLE_POWER_SPEF=$spef IDLE_POWER_WORK=$work \
 IDLE_POWER_FULL="$full_start_ns $full_end_ns" IDLE_POWER_IDLE="$idle_start_ns $idle_end_ns" \
   openroad -no_init -exit -threads $threads scripts/idle_power.tcl 2>&1 | tee "$work/power.log" || true
 echo "run time $(( $(date +%s) - started )) s"

@@ -12,7 +12,7 @@ foreach macro $macros {
 # design and parasitics
 if {$::env(IDLE_POWER_DATABASE) ne ""} {
   read_db $::env(IDLE_POWER_DATABASE)
-  read_sdc flow/constraints/func.sdc
+  read_sdc $::env(IDLE_POWER_SDC)
   source $platform/setRC.tcl
   estimate_parasitics -placement
   set estimate 1
@@ -25,7 +25,7 @@ if {$::env(IDLE_POWER_DATABASE) ne ""} {
   }
   read_verilog $::env(IDLE_POWER_NETLIST)
   link_design tamegan_acq
-  read_sdc flow/constraints/func.sdc
+  read_sdc $::env(IDLE_POWER_SDC)
   read_spef $::env(IDLE_POWER_SPEF)
   set estimate 0
   set source "netlist $::env(IDLE_POWER_NETLIST), parasitics from $::env(IDLE_POWER_SPEF)"

@@ -1,18 +1,12 @@
 #!/usr/bin/env bash
-# usage: scripts/xcheck.sh [-r RTL_ROOT] [NETLIST], where NETLIST is Verilog or an OpenROAD database
+# usage: scripts/xcheck.sh [NETLIST], where NETLIST is Verilog or an OpenROAD database;
+# DESIGN_JSON names the design whose RTL is run (design.json), XCHECK_WORK the work folder
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-rtl_root=.
-while getopts r: option; do
-  case $option in
-    r) rtl_root=$OPTARG ;;
-    *) echo "usage: scripts/xcheck.sh [-r RTL_ROOT] [NETLIST]"; exit 2 ;;
-  esac
-done
-shift $((OPTIND - 1))
 netlist=${1:-}
-work=build/checks_own/xcheck
+design=${DESIGN_JSON:-design.json}
+work=${XCHECK_WORK:-build/checks_own/xcheck}
 passed=0
 failed=0
 
@@ -69,8 +63,13 @@ simulate() {
 }
 
 # RTL
-read -ra rtl_files < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-simulate rtl "${rtl_files[@]/#/$rtl_root/}"
+if [ ! -s "$design" ]; then
+  echo "rtl: FAIL missing $design"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+read -ra rtl_files < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+simulate rtl "${rtl_files[@]}"
 
 # netlist, written first when a database is given
 if [ -n "$netlist" ]; then
