@@ -38,7 +38,8 @@ First round
      - All butterfly outputs saturate to 12 bits, in the model and the RTL.
      - ``strong`` (saturates the inverse input and stage 0), model test of a
        saturating signal (saturates the accumulator over 120 segments, which no short
-       bench run can reach)
+       run of the release bench reaches; the bench of ECO 1 saturates it in a pass
+       of 26 segments on a constant snapshot, section ECO 1)
    * - DR3
      - Capture length and segment count are not tied. L = 16,384 with S = 120 reads
        unwritten words, L = 0 sets the flag on every pass, S = 0 reports the previous

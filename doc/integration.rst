@@ -14,6 +14,94 @@ against a bar of 26), which is listed with its reasons in ``signoff/pending``.
 All other checks of the command, and the project's own checks of the views,
 scan, four-state behaviour, idle power and drop, passed.
 
+Release 1.2: ECO 1
+------------------
+
+Release 1.2 is ECO 1 on the release 1.1 database: two core-held sticky bits in
+``STATUS`` that show when the coherent accumulator or the inverse transform
+clips. The change was made on the routed layout of release 1.1, which the build
+rebuilds exactly. No start cell was moved or removed; 30 cells were added and 182
+nets routed again (run record of ECO 1 on the release 1.1 database). ``make
+eco1`` writes release 1.2's views into ``build/eco1/backend/views/``, with the
+same names and writers as the views below, and ``make eco1-source`` writes the
+patched RTL, specification and interface manual into ``build/eco1/source/``. The
+other sections of these notes give release 1.1's figures; where release 1.2
+differs, this section gives its figure and the run that made it.
+
+.. list-table:: ``STATUS`` bits added by ECO 1
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Access
+     - Set when
+     - Cleared by
+   * - 8
+     - ``ACC_SATURATED``
+     - W1C
+     - a write of the coherent accumulator is clipped to 24 bits on I or Q
+     - a write of 1, a legal start, a core reset
+   * - 9
+     - ``INVERSE_CLIPPED``
+     - W1C
+     - the inverse transform clips a value to 12 bits, at the scaling of its
+       input or in one of its butterfly stages
+     - a write of 1, a legal start, a core reset
+
+Both bits are held in the core on the ungated ``clk`` and reach ``STATUS``
+through synchronizers of their own, like bits 0 to 4, 6 and 7. A control reset
+leaves them set, a clip in the cycle in which a write of 1 clears a bit leaves
+it set, and neither reaches ``irq_done``. Firmware reads them after ``DONE``:
+they cover every pass since the last legal start. A clip in the forward
+transforms sets no bit. Bits 10 to 31 still read 0.
+
+What changed in the views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change in release 1.2
+   * - layout
+     - 30 added cells (7 flip-flops and 23 gates) between the product unit in the
+       south channel and the bridge and register file in the north-east, and 182
+       nets routed again; the same outline, pins, power grid and SRAM places
+   * - abstract
+     - unchanged: the LEF of release 1.2 equals release 1.1's byte for byte
+   * - timing models
+     - the same pins and arcs. The largest change is the setup time of
+       ``reg_req`` to ``ctl_clk`` (falling data: 1.388 to 1.754 ns slow, 0.458
+       to 0.563 ns fast), which now also feeds the read decode of bits 8 and 9;
+       every other value moved by at most 44 ps slow and 19 ps fast. The
+       models stay within 2 ps of flat timing at the ports
+       (``make eco1-compare-views``)
+   * - final netlist
+     - 30 more cells. Every release 1.1 instance keeps its name and its
+       connections, except the D inputs of ``u_regs.reg_rdata[8]`` and ``[9]``,
+       which now take the OR of their old input and the read of the new bit; 34
+       existing nets also drive new gates
+   * - constraints
+     - the new bits' flip-flops join the bounded crossings of the status levels
+       (``set_max_delay`` and ``set_false_path -hold`` from the bridge to the
+       first synchronizer stages) in both modes. The port budgets are unchanged,
+       but their reference pins were picked again on the new tree:
+       ``u_regs.carrier_step[19]`` for ``ctl_clk`` (1.297 ns against 1.296 ns
+       for the pin of release 1.1, slow corner) and ``u_replica.chip[5]`` for
+       ``clk`` (2.563 ns against 2.569 ns)
+   * - parasitics
+     - the added cells and rerouted nets
+   * - scan chain order
+     - unchanged
+
+The seven new flip-flops (``u_bridge.acc_saturated``,
+``u_bridge.inverse_clipped``, ``u_unit0.lower_clip_6`` on ``clk``, and the two
+two-flop synchronizers in ``u_regs`` on ``ctl_clk``) are plain flip-flops on no
+scan chain, so the chains keep their lengths and order. In shift mode they take
+their functional inputs at each clock edge and are neither loaded nor observed
+by scan, so faults on the 30 added cells are not covered by scan patterns. With
+``scan_mode`` at 1 they take the reset ports directly, as the other flip-flops
+do.
+
 Views
 -----
 

@@ -6,8 +6,12 @@ ECO1_RELEASED := design.json $(shell find rtl model tb tests doc flow/constraint
 
 eco1-source: $(ECO1_SOURCE)/design.json
 
-# released sources, copied and patched
-$(ECO1_SOURCE)/design.json: $(ECO1_PATCHES) $(ECO1_RELEASED)
+# released sources, copied and patched again only when the content of a patch or
+# a released source changes, so that a fresh checkout leaves a built copy alone
+$(dir $(ECO1_SOURCE))stamps/source: $(ECO1_PATCHES) $(ECO1_RELEASED) FORCE
+	$(flow_stamp)
+
+$(ECO1_SOURCE)/design.json: $(dir $(ECO1_SOURCE))stamps/source
 	rm -rf $(ECO1_SOURCE)
 	mkdir -p $(ECO1_SOURCE)
 	tar -c --exclude=__pycache__ rtl model tb tests doc flow/constraints design.json | tar -x -C $(ECO1_SOURCE)
