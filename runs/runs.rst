@@ -91,11 +91,12 @@ corner. Before the clock tree the clocks are ideal and hold is not yet repaired.
      - 0 (router)
      - 30 cells added
    * - `ECO 1 <eco1.rst>`_
-     - ddcb922, release 1.1 database
-     - ECO to GDS, partial sign-off (layout and logic)
+     - ddcb922 on the release 1.1 database (run E), repeated by 3ca8cd2 (run F)
+     - ECO to GDS and views, sign-off of the ECO configuration, all checks; runs E
+       and F equal at every stage
      - +0.445
      - 0
      - +0.053
      - 0
-     - 0 (router)
-     - 30 cells added
+     - 0
+     - 30 cells added, none moved
