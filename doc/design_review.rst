@@ -248,8 +248,9 @@ model/make_cases.py.
        reaches ``STATUS`` through its own sync_cell. The patched func.sdc and
        shift.sdc add them to the bounded status crossings, and the ECO sign-off
        configuration lists them as synchronizer crossings.
-     - slack, crossings, constrained and exceptions checks of the ECO sign-off
-       configuration, to be run on the ECO database
+     - slack (39 of 39), crossings (6 of 6), constrained (19 of 19) and
+       exceptions (3 of 3) of the ECO sign-off configuration on the ECO database
+       (run record of ECO 1 on the release 1.1 database, run E)
    * - E2
      - The ECO start is not the released layout. Two builds from the same scripts
        already differ (setup +1.336 against +1.204 ns, hold totals before repair
@@ -260,8 +261,9 @@ model/make_cases.py.
      - The base build is made to repeat exactly, checksums of the released layout
        are recorded, and the ECO build stops when the rebuilt start differs from
        them.
-     - two clean builds compared by checksum, to be run and recorded in the run
-       record of the ECO
+     - builds B and C of release 1.1, equal at every stage (run record of the
+       repeatable base build); the ECO's start check found both equal to the
+       record before ECO runs E and F (run record of ECO 1)
    * - E3
      - A ``STATUS`` read in the first ``ctl_clk`` cycle after a control reset shows
        the bits held in the core as 0 although the core keeps them, because the

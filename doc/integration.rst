@@ -12,7 +12,8 @@ The block is not signed off. The release run of the sign-off command failed on
 one item, the mutant score of the testbench over all modules (24 of 30 caught
 against a bar of 26), which is listed with its reasons in ``signoff/pending``.
 All other checks of the command, and the project's own checks of the views,
-scan, four-state behaviour, idle power and drop, passed.
+scan, four-state behaviour, idle power and drop, passed. The same item is open
+for release 1.2 (section Release 1.2), with the same figure.
 
 Release 1.2: ECO 1
 ------------------
@@ -101,6 +102,41 @@ their functional inputs at each clock edge and are neither loaded nor observed
 by scan, so faults on the 30 added cells are not covered by scan patterns. With
 ``scan_mode`` at 1 they take the reset ports directly, as the other flip-flops
 do.
+
+Release 1.2's figures where they differ from release 1.1's, from the sign-off
+of the ECO configuration and the project's checks on the ECO database (run record
+of ECO 1 on the release 1.1 database, run E):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - worst setup, slow corner
+     - +0.445 ns, ``u_product.acc_value[2]`` to ``u_bridge.acc_saturated``
+     - +1.328 ns
+   * - worst hold, fast corner
+     - +0.053 ns
+     - +0.049 ns
+   * - standard-cell power, full load and idle (typical corner)
+     - 34.22 mW and 2.76 mW, ratio 8.1%
+     - 34.18 mW and 2.74 mW, ratio 8.0%
+   * - flip-flops clocked in the idle window
+     - 236 (the two sticky bits and their four synchronizer flip-flops added)
+     - 230
+   * - placed cells
+     - 44,633
+     - 44,601
+   * - clock insertion, ``clk``, slow corner, earliest and latest sink
+     - 1.297 and 2.945 ns
+     - 1.296 and 2.946 ns
+   * - models against flat timing at the ports
+     - within 2 ps
+     - within 3 ps
+
+Clock slew, the other insertion figures, the drop (0.10% and 0.07% over all
+straps, 0.31% and 0.27% at the strap ends), DRC and LVS are as in release 1.1.
 
 Views
 -----

@@ -8,42 +8,69 @@ Doppler bins, with 1,024-point transforms in two butterfly units and a 24-bit
 coherent accumulator. It is a flat block on IHP SG13G2 at 85 MHz, with 33,602
 logic cells after synthesis and eight SRAM macros.
 
-![routed layout](runs/release_1.1.png)
+![routed layout](runs/eco1.png)
 
-The picture is the final database of release 1.1 (run record
-`runs/release_1.1.rst`): snapshot and code memories in the north row, the
-accumulator and one work bank of each butterfly unit in the middle row, the other
-work banks in the south row, and the logic in the two channels between them.
+The picture is the final database of release 1.2 (run record `runs/eco1.rst`),
+with the 30 cells that ECO 1 added marked by squares: snapshot and code memories
+in the north row, the accumulator and one work bank of each butterfly unit in the
+middle row, the other work banks in the south row, and the logic in the two
+channels between them.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit fe78216. `make signoff RELEASE=1` builds every stage to GDS
-and the hand-off views, runs the sign-off command with the release bars, and runs
-the project's own checks, including a comparison of every stage's database with
-the release's checksums in `runs/release_checksums.txt`. The hand-off views and
-their use are described in `doc/integration.rst`.
+Release 1.2 is ECO 1 on the release 1.1 database, at commit c690892. ECO 1 adds
+two sticky bits to `STATUS`: bit 8 `ACC_SATURATED` (a write of the coherent
+accumulator was clipped to 24 bits) and bit 9 `INVERSE_CLIPPED` (the inverse
+transform clipped a value to 12 bits). The block was past RTL freeze, so the
+released RTL, constraints and flow scripts stay as they are and rebuild the
+release 1.1 database exactly. The RTL, model, document, bench and constraint
+changes are patches in `eco/eco1/` that `make eco1-source` applies to a copy
+under `build/eco1/source/`, and `make eco1` changes the routed release database
+by script: it stops unless the database equals the release's checksums,
+synthesizes the patched RTL, copies the changed registers' cones into the
+database, places the 30 new cells with every release cell locked, routes again,
+repairs antennas and fills. `make signoff RELEASE=1` builds the release
+database, then the ECO, runs the sign-off command on both configurations
+(`signoff/tamegan_acq.toml` and `signoff/tamegan_acq_eco1.toml`) and the
+project's own checks on both final databases. The integration notes
+(`doc/integration.rst`, section Release 1.2) give the new bits and what changed
+in the views.
 
-**The block is not signed off.** The release run of the sign-off command ended
-SIGNOFF FAIL with 29 checks passed and one failed: the mutant score of the draw
-over all modules, 24 of 30 caught against a bar of 26. It is the one open item in
-`signoff/pending`. Each of the six survivors was given three attempts at the
-ports, and the pending row says what each attempt drove and why no port shows the
-change. The command's proofs stop on their CPU limit for every survivor. Every
-other check of the command passes, and so do all of the project's own checks on
-the final database and netlist.
+**The block is not signed off.** The sign-off of the ECO configuration (run E in
+`runs/eco1.rst`) passed 28 checks, including [frozen] (no release cell moved or
+removed, pins, outline and clock tree kept) and the ECO's goals (30 cells added,
+at most 60; 0 removed; 0 moved; 182 nets rerouted, at most 376). One item is open
+as in release 1.1, the mutant score over all modules, 24 of 30 against a bar of
+26, with the same six survivors (`signoff/pending`). Its gate simulation failed
+once, on a vector file that a concurrent rebuild of the patched copy had removed;
+the rule that rebuilt it now goes by content, and the run record gives the
+check's rerun.
 
-The build repeats exactly. Two builds from clean checkouts, and the release run
-after them, gave the same database at every stage (run records
-`runs/repeatable_build.rst` and `runs/release_1.1.rst`). Release 1.0 did not:
-its scan stage removed tie cells in the order of their memory addresses, which
-changed the ids of later cells and with them the detailed routing. The checksums
-of the release database are:
+The ECO repeats exactly: a second run on another build of the release database
+gave the same files at every stage (`runs/eco1_checksums.txt`). Checksums of
+release 1.2:
 
 | Item | SHA-256 |
 | --- | --- |
-| final database as DEF (`write_def`) | `a14c14c000e82ffd71b6feaccb7649fbb99408156a3562d9f53dcce3bb1a5d34` |
-| final database file (`6_final.odb`) | `74997b6b48ffa80f1cdaf729ea1fead6731a63e597dca59d4d50857e963cf190` |
-| GDS with the dates of its BGNLIB and BGNSTR records cleared | `a83d3d95e2f4d17f33486a4e555d759370eaae64209185b36d73ab37a159fb7a` |
+| final database as DEF (`write_def`) | `5c109ec80d04892e3ce1655c7bc55afe1248fad446ceadc93b58c0b92ab2149e` |
+| final database file (`6_final.odb`) | `9b1b11c6a9c2615eb4b9fe1a7e7d24e51d22a44d1ef85aeba46a4849bd3c4e91` |
+| GDS with the dates of its BGNLIB and BGNSTR records cleared | `8834117e059d4c5609766f96fd6846aced3f46432269b57ad27ff4f2a7164f45` |
+
+## Release 1.1
+
+Release 1.1 is commit fe78216 and the start of release 1.2. Its release run of
+the sign-off command ended SIGNOFF FAIL with 29 checks passed and one failed, the
+same mutant score; every project check passed (run record
+`runs/release_1.1.rst`). Two builds from clean checkouts, and the release run
+after them, gave the same database at every stage (`runs/repeatable_build.rst`),
+recorded in `runs/release_checksums.txt`: final DEF
+`a14c14c000e82ffd71b6feaccb7649fbb99408156a3562d9f53dcce3bb1a5d34`, final
+database file `74997b6b48ffa80f1cdaf729ea1fead6731a63e597dca59d4d50857e963cf190`,
+GDS with its dates cleared
+`a83d3d95e2f4d17f33486a4e555d759370eaae64209185b36d73ab37a159fb7a`. Release 1.0
+did not repeat: its scan stage removed tie cells in the order of their memory
+addresses, which changed the ids of later cells and with them the detailed
+routing.
 
 One step of the tools does not repeat byte for byte: antenna repair runs pin
 access on its new diodes in parallel, and their access points are numbered in an
@@ -51,37 +78,37 @@ order that changes from run to run. The antenna stage's database file therefore
 differs between builds (653 bytes in builds B and C), while its DEF and every
 later database are equal. The checksums compare that stage by its DEF alone.
 
-The release run, from a clean checkout into an empty build folder, reached the
-GDS in 2 hours 6 minutes (synthesis and placement on 8 threads, the back end on
-4), and the sign-off command took 40 minutes more on 8 threads.
-
 ## Targets
 
 Setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V,
 -40 C), with 5% OCV, the specification's uncertainty, propagated clocks and
-extracted parasitics, unless stated. All figures are from the release run of
-release 1.1 (`runs/release_1.1.rst`). The logic cell count is the sign-off
-command's count of the synthesized netlist with buffers and tie cells left out
-(43,650 cells in all). The floorplan stage removes the buffers of the technology
-mapper.
+extracted parasitics, unless stated. The figures are release 1.2's, from the
+sign-off of the ECO configuration and the project's checks on the ECO database
+(run E, `runs/eco1.rst`); where release 1.1's figure differs, it follows in
+brackets (release run, `runs/release_1.1.rst`).
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 85 MHz, 11.764 ns | met, worst setup +1.328 ns | sign-off |
+| Core clock | 85 MHz, 11.764 ns | met, worst setup +0.445 ns, from the accumulator to the new `ACC_SATURATED` flip-flop (+1.328) | sign-off |
 | Control clock | 40 MHz | met | sign-off |
-| Hold | met at every corner | met, worst +0.049 ns at the fast corner | sign-off |
-| Scan shift at 25 MHz, 8 chains | met | met; 7 clk chains of 585 or 586 flip-flops, 1 ctl_clk chain of 651, flush passes through all 8 | sign-off, scan checks |
+| Hold | met at every corner | met, worst +0.053 ns at the fast corner (+0.049) | sign-off |
+| Scan shift at 25 MHz, 8 chains | met | met; 7 clk chains of 585 or 586 flip-flops, 1 ctl_clk chain of 651, flush passes through all 8; the 7 flip-flops added by ECO 1 are on no chain | sign-off, scan checks |
 | Clock pin slew | at most 150 ps at the typical corner | 93.8 ps at `u_replica.load_pending` | sign-off |
-| Cycles per segment | at most 7,900 | 7,794 on the RTL and on the final netlist (`FIGURE segment_cycles`, workload run) | sign-off bench and gate simulation |
-| Idle power | at most 15% of full load | 8.0% (2.740 mW against 34.183 mW, standard cells); the clock network is 73% of the idle figure; SRAMs 13.46 mW at full load, reported apart | idle power check |
+| Cycles per segment | at most 7,900 | 7,794 on the patched RTL and on the final netlist (`FIGURE segment_cycles`, workload run) | sign-off bench and idle power check |
+| Idle power | at most 15% of full load | 8.1% (2.762 mW against 34.223 mW, standard cells; 8.0%); SRAMs 13.46 mW at full load, reported apart | idle power check |
 | Static IR drop | 3% per rail, block and chip together | 0.10% VDD, 0.07% VSS fed over all TopMetal2 straps; 0.31% and 0.27% fed at the strap ends only, against the block's 0.5% | sign-off, edge drop check |
-| Standard cells | about 31,000 | 33,602 logic cells after synthesis (8% over), 44,601 placed cells at the end | sign-off |
-| Starting utilization | 52% | 52.05% | floorplan |
-| Outline | rectangle near 1.5:1 | 2814.72 x 1874.88 um (5.277 mm2), 1.501:1 | sign-off |
-| DRC, LVS, antennas | clean | clean (590 rules of the kit's deck in the release run, 862 in the closure run of release 1.0; 191,728 instances compared); density not checked and no metal fill; the SRAM interiors, which are the kit's, not checked | sign-off |
-| Line and branch coverage | 90% each | 99.9% and 99.5% | sign-off |
+| Standard cells | about 31,000 | 33,602 logic cells in release 1.1's synthesis (8% over) and 30 added by ECO 1; 44,633 placed cells at the end (44,601) | sign-off, ECO patch report |
+| Starting utilization | 52% | 52.05% | floorplan of release 1.1 |
+| Outline | rectangle near 1.5:1 | 2814.72 x 1874.88 um (5.277 mm2), 1.501:1, unchanged by the ECO | sign-off |
+| DRC, LVS, antennas | clean | clean (862 rules of the kit's deck; 191,727 instances compared); density not checked and no metal fill; the SRAM interiors, which are the kit's, not checked | sign-off |
+| Line and branch coverage | 90% each | 99.9% and 99.5% of the patched RTL | sign-off |
 | Mutants caught | 85% of all, 70% of control | 80.0% (24 of 30), **missed**, and 75% (15 of 20) | sign-off |
-| Hand-off views | GDS, LEF, slow and fast Liberty, netlist, SDC of both modes, SPEF | built; read back with no warning; models within 3 ps of flat timing at the ports | view checks |
+| Hand-off views | GDS, LEF, slow and fast Liberty, netlist, SDC of both modes, SPEF | built from the ECO database; read back with no warning; models within 2 ps of flat timing at the ports | view checks |
+
+The sign-off command's own count of logic cells for the ECO configuration,
+33,475, is of the synthesis of the patched RTL, which the equivalence check
+compares with the layout but which is not the netlist in it: the layout holds
+release 1.1's netlist and the 30 patch cells.
 
 ## Layout of the repository
 
@@ -93,7 +120,8 @@ mapper.
 | `tests/cases/` | testbench vectors generated by the model |
 | `tb/` | self-checking top-level testbench and unit benches |
 | `flow/` | synthesis configuration, constraints by mode and the flow's Tcl stages |
-| `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | ECO 1: its patches of the sources (`eco/eco1/`), its make rules, netlist patch script, stages and layout picture script |
+| `signoff/` | sign-off configurations of release and ECO, the locked limits, and the pending list |
 | `scripts/` | the project's own checks |
 | `runs/` | table of runs and run records |
 
@@ -102,20 +130,21 @@ mapper.
 The project needs the installed `signoff` command (version 1.6d), which is the
 sign-off: only its verdict SIGNOFF PASS signs the design off. It also needs
 OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator,
-Icarus Verilog, KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, Python 3 with numpy,
-and pytest, which `.ci/run` installs when it is missing.
+Icarus Verilog, KLayout, GNU patch, the IHP SG13G2 PDK in `$PDK_ROOT`, Python 3
+with numpy, and pytest, which `.ci/run` installs when it is missing.
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the landing checks that CI runs: model tests, unit benches, the four-state check of the RTL, lock, design, bench, coverage and mutants, the flow through placement with its floorplan check, scan stitching with its check (and the check seen failing on mixed chains), and the early sign-off run |
+| `make test` | the landing checks that CI runs: model tests, unit benches, the four-state check of the RTL, lock, design, bench, coverage and mutants, the flow through placement with its floorplan check, scan stitching with its check (and the check seen failing on mixed chains), the early sign-off run, and lock, design and bench of the ECO configuration on the patched copy |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid and placement |
-| `make views` | scan stitching, clock tree, routing, the ECO repair on the routed database, fill, GDS and the hand-off views (LEF, Liberty, netlist, SDC of both modes, SPEF) |
-| `make signoff` | every stage to GDS and the views, the whole sign-off run (`RELEASE=1` applies the release bars), then the project's checks: scan chains, scan flush, four-state check and idle power ratio on the final netlist, the views read back (and a damaged copy seen failing), the timing models against flat timing, the drop with the grid fed at its strap ends, and every stage's checksums against the release's record (and a damaged record seen failing) |
+| `make views` | scan stitching, clock tree, routing, the routed repair stage (`flow/eco.tcl`), fill, GDS and the hand-off views (LEF, Liberty, netlist, SDC of both modes, SPEF) |
+| `make signoff` | every stage of the release database to GDS and the views, then ECO 1 on it (`make eco1`), the sign-off command on both configurations side by side (`RELEASE=1` applies the release bars), then the project's checks on each final database: scan chains, scan flush, four-state check and idle power ratio on the final netlist, the views read back (and, for the release, a damaged copy seen failing), the timing models against flat timing, the drop with the grid fed at its strap ends, and every stage's checksums against the record (`runs/release_checksums.txt`, `runs/eco1_checksums.txt`; a damaged record seen failing) |
 | `make eco1-source` | applies the patches of ECO 1 (STATUS bits 8 and 9) to a copy of the sources under `build/eco1/source` |
-| `make eco1` | synthesizes the patched RTL, checks the release database against its checksums, and runs the ECO's stages on it to GDS and views; run once on the release 1.1 database with a partial sign-off (`runs/eco1.rst`), and not part of `make signoff` yet |
+| `make eco1` | synthesizes the patched RTL, checks the release database against its checksums, and runs the ECO's stages on it to GDS and the views of release 1.2 in `build/eco1/backend/views` |
+| `make eco1-bench` | lock, design and bench of the ECO configuration on the patched copy (part of `make test`) |
 | `make unit` | the unit benches |
 
 `build/` holds every result and may be a link to a cache folder.
