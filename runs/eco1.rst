@@ -231,8 +231,17 @@ could not be opened. At that moment the project's own checks, started from a
 fresh checkout on the same build folder, were rebuilding the patched copy, whose
 make rule then went by file dates, and removed the folder for about five
 seconds. The rule now goes by content (``build/eco1/stamps/source``), so a
-fresh checkout leaves a built copy alone. The check is run again alone on the
-same database; its result is recorded when it ends.
+fresh checkout leaves a built copy alone. Run again alone on the same database
+(``signoff run signoff/tamegan_acq_eco1.toml -j 4 --only gatesim``), with the
+copy left in place:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 452 s
+   SIGNOFF PARTIAL tamegan_acq_eco1 (not signed off): 1 passed
+
+With it, every check of the ECO configuration passes except the mutant score,
+which is open with release 1.1's figure.
 
 DRC ran the kit's 862 rules with none violated (the SRAM interiors are the kit's
 and not checked; density not checked); it took 81 minutes because the machine was

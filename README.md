@@ -42,9 +42,9 @@ removed, pins, outline and clock tree kept) and the ECO's goals (30 cells added,
 at most 60; 0 removed; 0 moved; 182 nets rerouted, at most 376). One item is open
 as in release 1.1, the mutant score over all modules, 24 of 30 against a bar of
 26, with the same six survivors (`signoff/pending`). Its gate simulation failed
-once, on a vector file that a concurrent rebuild of the patched copy had removed;
-the rule that rebuilt it now goes by content, and the run record gives the
-check's rerun.
+once, on a vector file that a concurrent rebuild of the patched copy had removed,
+and passed 24 of 24 when run again alone on the same database; the rule that
+rebuilt the copy now goes by content.
 
 The ECO repeats exactly: a second run on another build of the release database
 gave the same files at every stage (`runs/eco1_checksums.txt`). Checksums of
