@@ -65,8 +65,8 @@ What changed in the views:
      - Change in release 1.2
    * - layout
      - 30 added cells (7 flip-flops and 23 gates) between the product unit in the
-       south channel and the bridge and register file in the north-east, and 182
-       nets routed again; the same outline, pins, power grid and SRAM places
+       south channel and the bridge and register file in the north-east, 2
+       antenna diodes, fill placed again around them, and 182 nets routed again; the same outline, pins, power grid and SRAM places
    * - abstract
      - unchanged: the LEF of release 1.2 equals release 1.1's byte for byte
    * - timing models

@@ -76,8 +76,15 @@ antenna repair and fill (``build/eco1/backend/reports/place.rpt``):
    antenna violations 0
    routed misses 0
 
-The repair step found no timing or electrical miss on the routed extraction and
-inserted nothing. [frozen] in the sign-off run counts what changed against the
+Antenna repair found 2 violations after the first detailed route and inserted
+2 diodes (``sg13g2_antennanp``, ``ANTENNA_174`` and ``ANTENNA_175``): one on the
+clock leaf net ``clknet_leaf_23_u_unit0.clk``, which gained
+``u_unit0.lower_clip_6``, and one on ``net11094``, a tapped net that now also
+drives ``eco1_cell_35``. The second detailed route left none
+(``build/eco1/backend/logs/eco1_route.log``). Fill was placed again around the new
+cells (40 fewer ``sg13g2_fill_8``, 7 more of the smaller fill cells). The repair
+step found no timing or electrical miss on the routed extraction and inserted
+nothing. [frozen] in the sign-off run counts what changed against the
 release's final database:
 
 .. list-table::
@@ -102,7 +109,8 @@ release's final database:
      - 182
      - at most 376
 
-All seven [frozen] items pass (ports, pins, pin order, outline, placement, clock
+The cells added are the 30 of the patch; the command counts neither the two
+diodes nor fill among them. All seven [frozen] items pass (ports, pins, pin order, outline, placement, clock
 tree, and no unused exception); the clock tree's exception covers the seven new
 flip-flops, each a new sink on a leaf net of the existing tree.
 
