@@ -100,3 +100,13 @@ corner. Before the clock tree the clocks are ideal and hold is not yet repaired.
      - 0
      - 0
      - 30 cells added, none moved
+   * - `release 1.2 <release_1.2.rst>`_
+     - c690892, clean checkout, empty build folder (run G)
+     - release database, ECO 1, sign-off of both configurations with the release
+       bars, all checks
+     - +0.445
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 30 cells added, none moved

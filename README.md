@@ -36,9 +36,18 @@ project's own checks on both final databases. The integration notes
 (`doc/integration.rst`, section Release 1.2) give the new bits and what changed
 in the views.
 
-**The block is not signed off.** The sign-off of the ECO configuration (run E in
-`runs/eco1.rst`) passed 28 checks, including [frozen] (no release cell moved or
-removed, pins, outline and clock tree kept) and the ECO's goals (30 cells added,
+The release run (run G, `runs/release_1.2.rst`) was `make signoff RELEASE=1`
+from a clean checkout with an empty build folder: the release database in 2
+hours (equal to the release's checksums at every stage), ECO 1 in 42 minutes
+(equal to the ECO's checksums at every stage), both sign-off runs side by side
+in 44 minutes, and the 18 project checks in 26 minutes, all passed.
+
+**The block is not signed off.** With the release bars, the ECO configuration
+passed 30 checks and failed one, the mutant score (run G), and the release
+configuration passed 29 and failed the same item. The first sign-off of the ECO
+configuration (run E in `runs/eco1.rst`, without the release bars) passed 28
+checks, including [frozen] (no release cell moved or removed, pins, outline and
+clock tree kept) and the ECO's goals (30 cells added,
 at most 60; 0 removed; 0 moved; 182 nets rerouted, at most 376). One item is open
 as in release 1.1, the mutant score over all modules, 24 of 30 against a bar of
 26, with the same six survivors (`signoff/pending`). Its gate simulation failed
@@ -46,8 +55,9 @@ once, on a vector file that a concurrent rebuild of the patched copy had removed
 and passed 24 of 24 when run again alone on the same database; the rule that
 rebuilt the copy now goes by content.
 
-The ECO repeats exactly: a second run on another build of the release database
-gave the same files at every stage (`runs/eco1_checksums.txt`). Checksums of
+The ECO repeats exactly: runs F and G, on two other builds of the release
+database, gave the same files as run E at every stage
+(`runs/eco1_checksums.txt`). Checksums of
 release 1.2:
 
 | Item | SHA-256 |
@@ -84,8 +94,9 @@ Setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V,
 -40 C), with 5% OCV, the specification's uncertainty, propagated clocks and
 extracted parasitics, unless stated. The figures are release 1.2's, from the
 sign-off of the ECO configuration and the project's checks on the ECO database
-(run E, `runs/eco1.rst`); where release 1.1's figure differs, it follows in
-brackets (release run, `runs/release_1.1.rst`).
+in run E (`runs/eco1.rst`), which run G (`runs/release_1.2.rst`) repeated with
+the same figures; where release 1.1's figure differs, it follows in brackets
+(release run, `runs/release_1.1.rst`).
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -100,7 +111,7 @@ brackets (release run, `runs/release_1.1.rst`).
 | Standard cells | about 31,000 | 33,602 logic cells in release 1.1's synthesis (8% over) and 30 added by ECO 1; 44,633 placed cells at the end (44,601) | sign-off, ECO patch report |
 | Starting utilization | 52% | 52.05% | floorplan of release 1.1 |
 | Outline | rectangle near 1.5:1 | 2814.72 x 1874.88 um (5.277 mm2), 1.501:1, unchanged by the ECO | sign-off |
-| DRC, LVS, antennas | clean | clean (862 rules of the kit's deck; 191,727 instances compared); density not checked and no metal fill; the SRAM interiors, which are the kit's, not checked | sign-off |
+| DRC, LVS, antennas | clean | clean (862 rules of the kit's deck in run E, 590 with the release bars in run G; 191,727 instances compared); density not checked and no metal fill; the SRAM interiors, which are the kit's, not checked | sign-off |
 | Line and branch coverage | 90% each | 99.9% and 99.5% of the patched RTL | sign-off |
 | Mutants caught | 85% of all, 70% of control | 80.0% (24 of 30), **missed**, and 75% (15 of 20) | sign-off |
 | Hand-off views | GDS, LEF, slow and fast Liberty, netlist, SDC of both modes, SPEF | built from the ECO database; read back with no warning; models within 2 ps of flat timing at the ports | view checks |
