@@ -290,8 +290,9 @@ Repeat
 Run F, on build C's release database and from an empty ECO folder, gave the
 same files as run E at every stage, byte for byte: the patched synthesis, the
 patch script, and the placed, routed and final databases as DEF and as database
-files, and the GDS with its dates cleared. These are recorded in
-``runs/eco1_checksums.txt``, which ``make signoff`` compares with each new ECO
+files, and the GDS with its dates cleared. The ECO of the release run of release 1.2 (run G, run record of release
+1.2), on a fourth build of the release database, gave the same files again.
+These are recorded in ``runs/eco1_checksums.txt``, which ``make signoff`` compares with each new ECO
 build (``make eco1-check-checksums``). Final DEF
 ``5c109ec80d04892e3ce1655c7bc55afe1248fad446ceadc93b58c0b92ab2149e``, final
 database ``9b1b11c6a9c2615eb4b9fe1a7e7d24e51d22a44d1ef85aeba46a4849bd3c4e91``,
