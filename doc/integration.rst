@@ -70,11 +70,13 @@ What changed in the views:
    * - abstract
      - unchanged: the LEF of release 1.2 equals release 1.1's byte for byte
    * - timing models
-     - the same pins and arcs. The largest change is the setup time of
-       ``reg_req`` to ``ctl_clk`` (falling data: 1.388 to 1.754 ns slow, 0.458
-       to 0.563 ns fast), which now also feeds the read decode of bits 8 and 9;
-       every other value moved by at most 44 ps slow and 19 ps fast. The
-       models stay within 2 ps of flat timing at the ports
+     - the same pins and arcs. The largest changes are the setup times of
+       ``reg_req`` to ``ctl_clk`` (rising data 1.188 to 1.349 ns and falling data
+       1.388 to 1.754 ns at slow, 0.392 to 0.432 and 0.458 to 0.563 ns at fast),
+       still far inside the 12.5 ns input budget; the path was not traced
+       further than to the 34 existing nets that now also drive new gates.
+       Every other value moved by at most 44 ps slow and 19 ps fast. The models stay
+       within 2 ps of flat timing at the ports
        (``make eco1-compare-views``)
    * - final netlist
      - 30 more cells. Every release 1.1 instance keeps its name and its
