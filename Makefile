@@ -10,7 +10,7 @@ all: place
 
 # the landing checks, as CI runs them
 test:
-	scripts/run_checks.sh model unit xcheck function ci-place ci-scan early eco1-bench
+	scripts/run_checks.sh model unit xcheck function ci-place ci-scan early
 
 model:
 	$(PYTHON) -m pytest -q model
@@ -34,7 +34,6 @@ function:
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
-include eco/eco1.mk
 
 # constraints and taps of the database that CI placed
 early: $(FLOW_BUILD)/global.odb
@@ -54,14 +53,14 @@ ci-scan: $(PLACED_ODB)
 ci:
 	bash .ci/run
 
-# every stage to GDS and the views of the release database, then ECO 1 on it;
-# the sign-off command on both configurations side by side, then the project's
-# own checks on each final database and netlist
+# every stage to GDS and the views, the sign-off command, then the project's own
+# checks on the final database and netlist. The stage checksums are written for
+# the run record; a release compares a second build with them (check-checksums).
 RELEASE_CHECKS := check-scan-final scan-shift xcheck-final idle-power-final check-views check-views-fault \
-  compare-views edge-drop check-checksums check-checksums-fault
+  compare-views edge-drop checksums check-checksums-fault
 
-signoff: final views eco1 eco1-synth
-	scripts/run_checks.sh signoff-run+eco1-signoff-run $(RELEASE_CHECKS) $(ECO1_OWN_CHECKS)
+signoff: final views
+	scripts/run_checks.sh signoff-run $(RELEASE_CHECKS)
 
 # RELEASE=1 applies the release bars
 signoff-run:

@@ -55,6 +55,9 @@
     "data": [
       "tests/cases"
     ],
+    "defines": {
+      "CASE_FOLDER": "\"tests/cases/\""
+    },
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

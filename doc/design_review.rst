@@ -222,11 +222,11 @@ ECO 1
 ECO 1 adds the sticky bits ``ACC_SATURATED`` and ``INVERSE_CLIPPED`` to
 ``STATUS`` as a functional ECO on the release database. Its plan was checked in
 the same way before the work started, by working cases through it against the
-requirements and the released design. The RTL, model, document, testbench and
-constraint changes are the patches in eco/eco1, which ``make eco1-source``
-applies to a copy in build/eco1/source. The bench runs named below are those of
-the patched testbench, and the stage_clip case is written by the patched
-model/make_cases.py.
+requirements and the released design. For release 1.2 the RTL, model, document,
+testbench and constraint changes were patches that the ECO's build applied to a
+copy of the release 1.1 sources (commit c690892). The sources of later commits
+carry them, and the bench runs named below are those of the current testbench.
+The stage_clip case is written by model/make_cases.py.
 
 .. list-table::
    :header-rows: 1

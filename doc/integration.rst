@@ -22,12 +22,16 @@ Release 1.2 is ECO 1 on the release 1.1 database: two core-held sticky bits in
 ``STATUS`` that show when the coherent accumulator or the inverse transform
 clips. The change was made on the routed layout of release 1.1, which the build
 rebuilds exactly. No start cell was moved or removed; 30 cells were added and 182
-nets routed again (run record of ECO 1 on the release 1.1 database). ``make
-eco1`` writes release 1.2's views into ``build/eco1/backend/views/``, with the
-same names and writers as the views below, and ``make eco1-source`` writes the
-patched RTL, specification and interface manual into ``build/eco1/source/``. The
-other sections of these notes give release 1.1's figures; where release 1.2
-differs, this section gives its figure and the run that made it.
+nets routed again (run record of ECO 1 on the release 1.1 database). In a
+checkout of release 1.2's commit (c690892), ``make signoff RELEASE=1`` builds
+release 1.1's database, applies the ECO and writes release 1.2's views into
+``build/eco1/backend/views/``, with the same names and writers as the views
+below, and the patched RTL, specification and interface manual into
+``build/eco1/source/``. The sources of later commits carry ECO 1's function
+themselves, and a base build from them places the new flip-flops and gates with
+the rest of the logic and stitches them into the scan chains. The other sections
+of these notes give release 1.1's figures; where release 1.2 differs, this
+section gives its figure and the run that made it.
 
 .. list-table:: ``STATUS`` bits added by ECO 1
    :header-rows: 1
@@ -76,8 +80,8 @@ What changed in the views:
        still far inside the 12.5 ns input budget; the path was not traced
        further than to the 34 existing nets that now also drive new gates.
        Every other value moved by at most 44 ps slow and 19 ps fast. The models stay
-       within 2 ps of flat timing at the ports
-       (``make eco1-compare-views``)
+       within 2 ps of flat timing at the ports (the comparison of models and
+       flat timing on the ECO database, run E)
    * - final netlist
      - 30 more cells. Every release 1.1 instance keeps its name and its
        connections, except the D inputs of ``u_regs.reg_rdata[8]`` and ``[9]``,
@@ -140,6 +144,17 @@ of ECO 1 on the release 1.1 database, run E):
 Clock slew, the other insertion figures, the drop (0.10% and 0.07% over all
 straps, 0.31% and 0.27% at the strap ends), DRC and LVS are as in release 1.1.
 
+The timing models of both releases state the area that ``write_timing_model``
+gives, not the die area: 4,541,134.5 um2 in release 1.1 and 4,540,334.5 um2 in
+release 1.2, in both corners. The tool adds the Liberty area of every instance,
+fillers included, into a single-precision sum. The exact sum is 4,541,533.65 um2
+in both releases, because the 30 added cells and 2 diodes took 551.58 um2 of
+filler space. ECO 1 placed the fillers again, and they now lie in the database in
+the opposite row order, so the rounding of the sum differs (-399.15 um2 in
+release 1.1, -1,199.15 um2 in release 1.2). The correct figure for both releases
+is the die area, 5,277,262.2 um2, which the views script of later commits
+writes. Chip integration should take the outline from the LEF in either case.
+
 Views
 -----
 
@@ -188,7 +203,10 @@ are written from the functional constraints without the input driving cell and
 the output load, because ``write_timing_model`` would add the driver's delay to
 every arc and keep the 20 fF budget load in the clock-to-output tables, where the
 chip's own load would then be counted on top of it. ``VDD`` and ``VSS`` are
-written as supply pins (pg_pin) of the model.
+written as supply pins (pg_pin) of the model. The model's cell area is the die
+area, 5,277,262.2 um2. ``write_timing_model`` states the sum of every instance's
+cell area, fillers included, added in single precision, which is neither the
+outline nor a stable cell area, so the views script replaces it.
 
 The models have these limits, which the chip-level timing run must allow for:
 
@@ -228,8 +246,9 @@ which ``check_setup`` does not count, and ``make check-views`` accepts them for
 that reason only.
 
 ``make check-views`` reads all views back in a fresh OpenROAD session and fails on
-any warning, on a pin that the LEF, the netlist and either model do not share, and
-on an SDC that sources a file or leaves an endpoint unconstrained.
+any warning, on a pin that the LEF, the netlist and either model do not share, on
+a model whose area is not the die area, and on an SDC that sources a file or
+leaves an endpoint unconstrained.
 ``make check-views-fault`` damages a copy of the views and expects that check to
 fail. ``make compare-views`` times the ports twice at each corner, flat on the
 final database with its parasitics and through the timing model, with the same

@@ -199,6 +199,17 @@ bitrev(a) as
 - I = sat(rne(acc_I(a), K), 12),
 - Q = sat(rne(-acc_Q(a), K), 12).
 
+Clipping status
+~~~~~~~~~~~~~~~
+
+``STATUS`` holds two sticky clipping bits (Tamegan-ACQ interface manual, section
+STATUS). ``ACC_SATURATED`` is set when sat(., 24) changes the I or Q sum of an
+accumulator write. ``INVERSE_CLIPPED`` is set when sat(., 12) changes a value at
+the inverse transform input or an output of an inverse butterfly stage. Every
+inverse stage halves, so only b' can clip there. A clip in the forward
+transforms sets no bit. Both bits are held in the control bridge on the ungated
+``clk``.
+
 Lag search and detection
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -342,15 +353,15 @@ domains:
      - Length
    * - 0 to 6
      - ``clk``
-     - 4,097
+     - 4,100
      - 585 or 586
    * - 7
      - ``ctl_clk``
-     - 651
-     - 651
+     - 655
+     - 655
 
 The longest chain must be at most 1.15 times the shortest. A pattern shifts in
-651 cycles, the length of the ``ctl_clk`` chain. Each chain ends on a flip-flop
+655 cycles, the length of the ``ctl_clk`` chain. Each chain ends on a flip-flop
 with a reset, so that ``scan_out`` is known once the block leaves reset. A chain
 does not end on the first stage of a synchronizer, and the second stage follows
 the first in the chain.
@@ -599,7 +610,11 @@ These registers are not gated:
 RTL freeze
 ----------
 
-The RTL is frozen at commit fd13653, the last commit that changed ``rtl/``.
-Later functional changes are made as ECOs. The RTL and scripts of the frozen
-design are left unchanged, and the change is a patch that the build applies to a
-copy.
+The RTL of release 1.1 was frozen at commit fd13653. A functional change to a
+released layout is made as an ECO on its final database, with the change to the
+sources kept as a patch that the ECO's build applies to a copy. ECO 1 added the
+clipping bits of ``STATUS`` in release 1.2 (Tamegan-ACQ integration notes,
+section Release 1.2: ECO 1), and the sources have carried it since. The next
+base build places and routes them with the rest of the logic. In release 1.2
+the seven flip-flops of ECO 1 are on no chain, and its chains hold 4,097 and 651
+flip-flops as in release 1.1.

@@ -122,6 +122,20 @@ foreach {net type} {VDD primary_power VSS primary_ground} {
     error "$model: no signal pin $net to turn into a supply pin"
   }
 }
+
+# cell area
+# The die area replaces the tool's figure, which sums the cell areas of every
+# instance, filler included, in single precision, so it drifts with the order
+# of the instances. Chip integration floorplans the block by its outline.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [format %.4f [expr {double([$die dx]) * [$die dy] / ($micron * $micron)}]]
+set pattern "(cell \\(\"$design_name\"\\) \\{\\s*area : )\[0-9.\]+ *;?"
+if {[regsub $pattern $text "\\1$area;" text] != 1} {
+  error "$model: no area of cell $design_name"
+}
+
 set stream [open $model w]
 puts -nonewline $stream $text
 close $stream

@@ -25,6 +25,10 @@ SIGNS_START_CHIP = 10103
 SIGNS_START_FRACTION = 0x4CCC_CCCD
 SIGNS_RECEIVED = 0xA5
 
+STAGE_CLIP_REAL = (3, 3, 1, -3, 3, -3, -3, 1)
+STAGE_CLIP_IMAG = (-3, 3, 1, -3, 1, -3, -3, -3)
+STAGE_CLIP_CHIP = 3700
+
 
 @dataclasses.dataclass
 class Case:
@@ -37,6 +41,8 @@ class Case:
     detect: tuple = ()
     best_pass: int = None
     accumulator_saturates: bool = False
+    status: int = None
+    inverse_input_fits: bool = False
 
 
 def nominal_config(segments, passes, carrier_start, **changes):
@@ -77,6 +83,7 @@ def cases():
         delay=137,
         detect=(False, True),
         best_pass=1,
+        status=0,
     )
     yield Case(
         "segments2",
@@ -117,6 +124,22 @@ def cases():
         delay=259,
         detect=(True,),
         best_pass=0,
+        status=model.INVERSE_CLIPPED,
+    )
+
+    # a repeated 8-sample pattern puts the whole spectrum on the bins 128k. With this replica the
+    # accumulator fits the inverse input at ACC_SHIFT 2, while bins 128 and 640 come out nearly opposite
+    # on a diagonal, so the -45 degree twiddle of inverse stage 0 turns their difference past 12 bits.
+    # One forward output of unit 0 clips too, which must not set the bit
+    yield Case(
+        "stage_clip",
+        "a repeated 8-sample pattern, S = 1, clipped in the forward transform and inverse stage 0, not at the inverse input",
+        nominal_config(1, 1, 0, capture_length=model.HALF * 2, code_start_chip=STAGE_CLIP_CHIP,
+                       code_start_fraction=0),
+        model.pack_beats(np.tile(STAGE_CLIP_REAL, model.POINTS // 8), np.tile(STAGE_CLIP_IMAG, model.POINTS // 8)),
+        codes,
+        status=model.INVERSE_CLIPPED,
+        inverse_input_fits=True,
     )
 
     # a spread code never fills the 24-bit accumulator, so this case uses a mostly constant
@@ -138,6 +161,7 @@ def cases():
         detect=(True,),
         best_pass=0,
         accumulator_saturates=True,
+        status=model.ACC_SATURATED | model.INVERSE_CLIPPED,
     )
 
     doppler_codes = signals.synthetic_codes(2)
@@ -201,6 +225,12 @@ def check(case, result, trace):
     problems = []
     if case.accumulator_saturates and trace.accumulator_clipped == 0:
         problems.append("the accumulator does not saturate")
+    if case.status is not None and result.status != case.status:
+        problems.append(f"clipping bits {result.status:#05x}, {case.status:#05x} intended")
+    if case.inverse_input_fits and trace.inverse_input_clipped:
+        problems.append(f"{trace.inverse_input_clipped} inverse inputs clip")
+    if case.inverse_input_fits and not (sum(trace.clipped["inverse"]) and sum(trace.clipped["unit0"])):
+        problems.append("no clip in the inverse stages or no forward clip in unit 0")
     for p, expected in enumerate(case.detect):
         if result.passes[p].detect != expected:
             problems.append(f"pass {p} detection {result.passes[p].detect}, {expected} intended")
@@ -222,7 +252,7 @@ def write_case(folder, case, result):
     write_hex(folder / "config.hex", case.config.words(), 8)
     write_hex(folder / "samples.hex", case.beats[:-(-case.config.capture_length // 4)], 4)
     write_hex(folder / "codes.hex", case.codes, 16)
-    write_hex(folder / "expect.hex", result.registers(), 8)
+    write_hex(folder / "expect.hex", result.registers() + [result.status], 8)
     write_hex(folder / "acc.hex", result.accumulator_words(), 16)
     write_hex(folder / "unit0.hex", result.unit0_words(), 6)
     write_hex(folder / "unit1.hex", result.unit1_words(), 6)
@@ -240,8 +270,9 @@ def write_readme(out, written):
         "CODE_START_CHIP, CODE_START_FRACTION, CODE_SIGNS, ACC_SHIFT and THRESHOLD. samples.hex holds",
         "the beats of the capture and codes.hex the 640 code words. expect.hex holds RESULT_LAG,",
         "RESULT_TOP, RESULT_SECOND and RESULT_TOTAL of passes 0 to 7 (0 for a pass that is not run),",
-        "then SNAPSHOT_LENGTH, INPUT_POWER, PASSES_DONE and BEST_PASS. acc.hex, unit0.hex and",
-        "unit1.hex hold memory window selects 2, 3 and 4 after the run.",
+        "then SNAPSHOT_LENGTH, INPUT_POWER, PASSES_DONE and BEST_PASS, and last the STATUS bits",
+        "ACC_SATURATED and INVERSE_CLIPPED at the end of the run. acc.hex, unit0.hex and unit1.hex",
+        "hold memory window selects 2, 3 and 4 after the run.",
         "",
     ]
     width = max(len(name) for name, _ in written)
@@ -271,7 +302,7 @@ def main(arguments):
                   f"statistic {outcome.statistic():.1f} detect {int(outcome.detect)}")
         print(f"  clipped: accumulator {trace.accumulator_clipped}, inverse input {trace.inverse_input_clipped}, "
               f"inverse stages {trace.clipped['inverse']}, unit 0 {sum(trace.clipped['unit0'])}, "
-              f"unit 1 {sum(trace.clipped['unit1'])}")
+              f"unit 1 {sum(trace.clipped['unit1'])}, STATUS bits {result.status:#05x}")
 
     write_readme(out, written)
     return 0

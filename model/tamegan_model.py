@@ -22,6 +22,8 @@ SECOND_LAG_DISTANCE = 6
 FORWARD_HALVING = (2, 5, 8)
 WORD_MASK = (1 << 32) - 1
 TOTAL_LIMIT = WORD_MASK
+ACC_SATURATED = 1 << 8
+INVERSE_CLIPPED = 1 << 9
 
 CARRIER_COS = np.array(tables.CARRIER_COS, dtype=np.int64)
 CARRIER_SIN = np.array(tables.CARRIER_SIN, dtype=np.int64)
@@ -246,6 +248,14 @@ class Trace:
             peaks[stage] = max(peaks[stage], int(np.max(np.abs(v))))
             clipped[stage] += int(np.count_nonzero((v >= limit) | (v < -limit)))
 
+    def status(self):
+        bits = 0
+        if self.accumulator_clipped:
+            bits |= ACC_SATURATED
+        if self.inverse_input_clipped or sum(self.clipped.get("inverse", ())):
+            bits |= INVERSE_CLIPPED
+        return bits
+
 
 def butterfly_stage(real, imag, stage, scale, trace=None, unit=None):
     upper, lower, twiddle = STAGE_PAIRS[stage]
@@ -401,6 +411,7 @@ class RunResult:
     accumulator: tuple
     unit0: tuple
     unit1: tuple
+    status: int
 
     def registers(self):
         words = []
@@ -443,6 +454,7 @@ def best_pass(passes):
 
 
 def run(config, beats, code_words, trace=None):
+    trace = Trace() if trace is None else trace
     snapshot = capture(beats, config.capture_length)
     check_start(config, snapshot.length, code_words)
     nibbles = code_nibbles(code_words)
@@ -460,7 +472,7 @@ def run(config, beats, code_words, trace=None):
         y = transform(*inverse_input(accumulator, config.acc_shift, trace), inverse=True, trace=trace, unit="inverse")
         passes.append(lag_search(*y, frequency, config.threshold, snapshot.input_power))
 
-    return RunResult(config, snapshot, passes, best_pass(passes), accumulator, y, d)
+    return RunResult(config, snapshot, passes, best_pass(passes), accumulator, y, d, trace.status())
 
 
 # floating-point check path

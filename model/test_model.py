@@ -1,4 +1,5 @@
 import cmath
+import dataclasses
 import fractions
 import math
 import pathlib
@@ -7,6 +8,7 @@ import re
 import numpy as np
 import pytest
 
+import make_cases
 import signals
 import tables
 import tamegan_model as model
@@ -250,6 +252,58 @@ def test_inverse_input_hand_values():
     assert (out_real[640], out_imag[640]) == (-2048, -2048)
 
 
+# clipping bits of STATUS
+
+def test_status_bits_follow_the_counted_clipping():
+    assert model.Trace().status() == 0
+
+    trace = model.Trace()
+    top = (1 << 23) - 1
+    one = (np.array([1]), np.array([0]))
+    model.product((np.array([2047]), np.array([0])), one, (np.array([top]), np.array([0])), False, trace)
+    assert trace.accumulator_clipped == 1
+    assert trace.status() == model.ACC_SATURATED
+    model.product((np.array([2047]), np.array([0])), one, (np.array([top]), np.array([0])), True, trace)
+    assert trace.accumulator_clipped == 1
+
+    trace = model.Trace()
+    accumulator = (np.zeros(model.POINTS, dtype=np.int64), np.zeros(model.POINTS, dtype=np.int64))
+    # Q is negated on its way in, so -2048 x 4 clips and +2048 x 4 fits
+    accumulator[1][7] = -4 * 2048
+    model.inverse_input(accumulator, 2, trace)
+    assert trace.status() == model.INVERSE_CLIPPED
+    accumulator[1][7] = 4 * 2048
+    trace = model.Trace()
+    model.inverse_input(accumulator, 2, trace)
+    assert trace.inverse_input_clipped == 0 and trace.status() == 0
+
+    # a forward transform may clip without setting a bit
+    real = np.zeros(model.POINTS, dtype=np.int64)
+    imag = np.zeros(model.POINTS, dtype=np.int64)
+    real[128], imag[128] = 2047, 2047
+    real[640], imag[640] = -2048, -2048
+    trace = model.Trace()
+    model.transform(real, imag, inverse=False, trace=trace, unit="unit0")
+    assert sum(trace.clipped["unit0"]) > 0 and trace.status() == 0
+
+
+def test_inverse_stage_clip_with_an_input_that_fits():
+    # the stage 0 pair of point 128 is turned by -45 degrees, and a halving a' never clips
+    real = np.zeros(model.POINTS, dtype=np.int64)
+    imag = np.zeros(model.POINTS, dtype=np.int64)
+    real[128], imag[128] = 2047, 2047
+    real[640], imag[640] = -2048, -2048
+    trace = model.Trace()
+    model.transform(real, imag, inverse=True, trace=trace, unit="inverse")
+    assert trace.clipped["inverse"][0] == 1
+    assert trace.inverse_input_clipped == 0
+    assert trace.status() == model.INVERSE_CLIPPED
+
+    # every sum of two 12-bit values halves into 12 bits
+    halves = model.rne(np.arange(-4096, 4095, dtype=np.int64), 1)
+    assert halves.min() == -2048 and halves.max() == 2047
+
+
 # capture, carrier and code NCO
 
 def test_capture_packing_and_input_power():
@@ -352,6 +406,7 @@ def test_fixed_pipeline_finds_the_planted_delay():
         floating = model.float_correlation(config, beats, codes)[0]
         assert result.passes[0].top_lag == delay == int(np.argmax(floating))
         assert result.passes[0].detect
+        assert result.status == 0
 
 
 def test_strong_signal_saturates_inverse_input_and_keeps_the_lag():
@@ -364,6 +419,16 @@ def test_strong_signal_saturates_inverse_input_and_keeps_the_lag():
     assert trace.inverse_input_clipped > 0
     assert sum(trace.clipped["inverse"]) > 0
     assert result.passes[0].top_lag == 259
+    assert result.status == model.INVERSE_CLIPPED
+
+
+def test_stage_clip_case_clips_only_inside_the_inverse():
+    case = next(case for case in make_cases.cases() if case.name == "stage_clip")
+    trace = model.Trace()
+    result = model.run(case.config, case.beats, case.codes, trace)
+    assert trace.accumulator_clipped == 0 and trace.inverse_input_clipped == 0
+    assert sum(trace.clipped["inverse"]) > 0 and sum(trace.clipped["unit0"]) > 0
+    assert result.status == model.INVERSE_CLIPPED
 
 
 def test_saturated_accumulator_keeps_the_lag():
@@ -384,6 +449,22 @@ def test_saturated_accumulator_keeps_the_lag():
     assert trace.accumulator_clipped > 0
     assert trace.inverse_input_clipped > 0
     assert result.passes[0].top_lag == 137
+    assert result.status == model.ACC_SATURATED | model.INVERSE_CLIPPED
+
+
+def test_constant_pass_saturates_in_segment_26():
+    # the short saturating pass of the bench: samples 3 + 3j against the replica held at chip 1000 of the
+    # saturate codes (CODE_RATE 0), which adds 327,520 to bin 0 of I in every segment
+    case = next(case for case in make_cases.cases() if case.name == "saturate")
+    for segments, status in ((25, model.INVERSE_CLIPPED), (26, model.ACC_SATURATED | model.INVERSE_CLIPPED)):
+        length = model.HALF * (segments + 1)
+        config = dataclasses.replace(case.config, capture_length=length, segments=segments, code_rate=0)
+        trace = model.Trace()
+        result = model.run(config, [0xFFFF] * (length // 4), case.codes, trace)
+        assert result.status == status
+        assert result.accumulator[0][0] == min(segments * 327_520, (1 << 23) - 1)
+        assert result.accumulator[1][0] == 0
+    assert trace.accumulator_clipped == 1
 
 
 def test_noise_uses_the_forward_range_without_clipping(capsys):

@@ -31,6 +31,8 @@ module acq_bridge (
   output logic        err_busy,
   output logic        snapshot_valid,
   output logic        codes_valid,
+  output logic        acc_saturated,
+  output logic        inverse_clipped,
 
   output logic        capture_arm,
   output logic        capture_abort,
@@ -60,6 +62,9 @@ module acq_bridge (
   input  logic [31:0] result_total_power,
   input  logic        run_done,
   input  logic [15:0] segment_cycles,
+  input  logic        acc_clip,
+  input  logic        drain_clip,
+  input  logic        inverse_clip,
 
   output logic        code_write,
   output logic [11:0] win_addr,
@@ -384,6 +389,8 @@ module acq_bridge (
       err_busy <= 1'b0;
       snapshot_valid <= 1'b0;
       codes_valid <= 1'b0;
+      acc_saturated <= 1'b0;
+      inverse_clipped <= 1'b0;
       capture_arm <= 1'b0;
       capture_abort <= 1'b0;
       run_start <= 1'b0;
@@ -420,6 +427,8 @@ module acq_bridge (
           done <= 1'b1;
         end else begin
           pass_busy <= 1'b1;
+          acc_saturated <= 1'b0;
+          inverse_clipped <= 1'b0;
         end
       end
 
@@ -427,6 +436,8 @@ module acq_bridge (
         done <= done && !access_data[2];
         err_illegal <= err_illegal && !access_data[3];
         err_busy <= err_busy && !access_data[4];
+        acc_saturated <= acc_saturated && !access_data[8];
+        inverse_clipped <= inverse_clipped && !access_data[9];
       end
 
       if (state == CORE_EXECUTE && access_code) begin
@@ -449,6 +460,15 @@ module acq_bridge (
       if (run_done) begin
         pass_busy <= 1'b0;
         done <= 1'b1;
+      end
+
+      // a clip in the cycle of a clear leaves the bit set
+      if (acc_clip) begin
+        acc_saturated <= 1'b1;
+      end
+
+      if (drain_clip || inverse_clip) begin
+        inverse_clipped <= 1'b1;
       end
     end
   end

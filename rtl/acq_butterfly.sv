@@ -16,7 +16,8 @@ module acq_butterfly (
   input  logic        read_valid,
   input  logic [9:0]  read_addr,
   output logic [23:0] read_data,
-  output logic        read_data_valid
+  output logic        read_data_valid,
+  output logic        inverse_clip
 );
 
   localparam logic [9:0] FIRST_WRITE_COUNT = 10'd7;
@@ -86,6 +87,7 @@ module acq_butterfly (
   logic [23:0] upper_5;
   logic [23:0] upper_6;
   logic [23:0] lower_6;
+  logic        lower_clip_6;
   logic [12:0] sum_round_i;
   logic [12:0] sum_round_q;
 
@@ -127,6 +129,10 @@ module acq_butterfly (
       return value[11:0];
     end
     return value[13] ? 12'h800 : 12'h7ff;
+  endfunction
+
+  function automatic logic clips_12(input logic [13:0] value);
+    return value[13:11] != 3'b000 && value[13:11] != 3'b111;
   endfunction
 
   function automatic logic [13:0] round_product(input logic [23:0] value, input logic halve);
@@ -388,6 +394,10 @@ module acq_butterfly (
   always_ff @(posedge clk) begin
     upper_6 <= upper_5;
     lower_6 <= {saturate_12(product_round_q), saturate_12(product_round_i)};
+    lower_clip_6 <= clips_12(product_round_i) | clips_12(product_round_q);
   end
+
+  // a' of a halving stage cannot clip, and every inverse stage halves
+  assign inverse_clip = write_issue & inverse & lower_clip_6;
 
 endmodule

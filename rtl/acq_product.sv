@@ -19,7 +19,9 @@ module acq_product (
   input  logic        win_acc_req,
   input  logic [11:0] win_addr,
   output logic        win_acc_valid,
-  output logic [63:0] win_acc_data
+  output logic [63:0] win_acc_data,
+  output logic        acc_clip,
+  output logic        drain_clip
 );
 
   logic        product_running;
@@ -90,6 +92,10 @@ module acq_product (
       return value[11:0];
     end
     return value[13] ? 12'h800 : 12'h7ff;
+  endfunction
+
+  function automatic logic clips_12(input logic [13:0] value);
+    return value[13:11] != 3'b000 && value[13:11] != 3'b111;
   endfunction
 
   function automatic logic [22:0] round_quarter(input logic [24:0] value);
@@ -296,6 +302,7 @@ module acq_product (
   assign addend_q = first ? 24'd0 : acc_value[47:24];
   assign total_i = {addend_i[23], addend_i} + {{2{rounded_i[22]}}, rounded_i};
   assign total_q = {addend_q[23], addend_q} + {{2{rounded_q[22]}}, rounded_q};
+  assign acc_clip = product_write_slot & ((total_i[24] ^ total_i[23]) | (total_q[24] ^ total_q[23]));
 
   // inverse transform input
   assign below_mask = 14'h3fff >> (4'd15 - shift);
@@ -312,5 +319,6 @@ module acq_product (
   // the q component leaves negated: -(q + up) is ~q + !up
   assign scaled_i = {quotient_i[12], quotient_i} + {13'd0, round_up_i};
   assign scaled_q = {~quotient_q[12], ~quotient_q} + {13'd0, ~round_up_q};
+  assign drain_clip = drain_stage[3] & (clips_12(scaled_i) | clips_12(scaled_q));
 
 endmodule

@@ -40,7 +40,9 @@ module acq_regs (
   input  logic        err_illegal,
   input  logic        err_busy,
   input  logic        snapshot_valid,
-  input  logic        codes_valid
+  input  logic        codes_valid,
+  input  logic        acc_saturated,
+  input  logic        inverse_clipped
 );
 
   localparam logic [2:0] PORT_IDLE = 3'd0;
@@ -60,7 +62,7 @@ module acq_regs (
   logic        ack_sync;
   logic        ready_sync;
   logic        core_alive;
-  logic [7:0]  status;
+  logic [9:0]  status;
   logic        capture_busy_sync;
   logic        pass_busy_sync;
   logic        done_sync;
@@ -68,6 +70,8 @@ module acq_regs (
   logic        err_busy_sync;
   logic        snapshot_valid_sync;
   logic        codes_valid_sync;
+  logic        acc_saturated_sync;
+  logic        inverse_clipped_sync;
 
   logic        core_write_address;
   logic        core_read_address;
@@ -166,8 +170,22 @@ module acq_regs (
     .q     (codes_valid_sync)
   );
 
-  assign status = {codes_valid_sync, snapshot_valid_sync, access_lost, err_busy_sync,
-                   err_illegal_sync, done_sync, pass_busy_sync, capture_busy_sync};
+  sync_cell u_acc_saturated_sync (
+    .clk   (ctl_clk),
+    .rst_n (ctl_rst_n),
+    .d     (acc_saturated),
+    .q     (acc_saturated_sync)
+  );
+
+  sync_cell u_inverse_clipped_sync (
+    .clk   (ctl_clk),
+    .rst_n (ctl_rst_n),
+    .d     (inverse_clipped),
+    .q     (inverse_clipped_sync)
+  );
+
+  assign status = {inverse_clipped_sync, acc_saturated_sync, codes_valid_sync, snapshot_valid_sync, access_lost,
+                   err_busy_sync, err_illegal_sync, done_sync, pass_busy_sync, capture_busy_sync};
 
   // accesses served by the core
   assign core_write_address = reg_addr == 10'h001 || reg_addr == 10'h002 || reg_addr == 10'h022;
@@ -260,7 +278,7 @@ module acq_regs (
   always_comb begin
     case (reg_addr)
       10'h000: read_value = BLOCK_ID;
-      10'h002: read_value = {24'd0, status};
+      10'h002: read_value = {22'd0, status};
       10'h010: read_value = {15'd0, capture_length};
       10'h011: read_value = {25'd0, segments};
       10'h012: read_value = {28'd0, passes};

@@ -84,6 +84,8 @@ module tamegan_acq (
   logic        err_busy;
   logic        snapshot_valid;
   logic        codes_valid;
+  logic        acc_saturated;
+  logic        inverse_clipped;
 
   // bridge to units
   logic        capture_arm;
@@ -152,6 +154,11 @@ module tamegan_acq (
   logic [23:0] search_top_power;
   logic [23:0] search_second_power;
   logic [31:0] search_total_power;
+
+  // clipping reports
+  logic        acc_clip;
+  logic        drain_clip;
+  logic        inverse_clip;
 
   // snapshot, load lanes and read ports
   logic        snap_read_valid;
@@ -373,7 +380,9 @@ module tamegan_acq (
     .err_illegal                (err_illegal),
     .err_busy                   (err_busy),
     .snapshot_valid             (snapshot_valid),
-    .codes_valid                (codes_valid)
+    .codes_valid                (codes_valid),
+    .acc_saturated              (acc_saturated),
+    .inverse_clipped            (inverse_clipped)
   );
 
   // core domain
@@ -409,6 +418,8 @@ module tamegan_acq (
     .err_busy                (err_busy),
     .snapshot_valid          (snapshot_valid),
     .codes_valid             (codes_valid),
+    .acc_saturated           (acc_saturated),
+    .inverse_clipped         (inverse_clipped),
     .capture_arm             (capture_arm),
     .capture_abort           (capture_abort),
     .capture_done            (capture_done),
@@ -436,6 +447,9 @@ module tamegan_acq (
     .result_total_power      (result_total_power),
     .run_done                (run_done),
     .segment_cycles          (segment_cycles),
+    .acc_clip                (acc_clip),
+    .drain_clip              (drain_clip),
+    .inverse_clip            (inverse_clip),
     .code_write              (code_write),
     .win_addr                (win_addr),
     .win_snap_req            (win_snap_req),
@@ -606,7 +620,8 @@ module tamegan_acq (
     .read_valid        (unit0_read_valid),
     .read_addr         (unit0_read_addr),
     .read_data         (unit0_read_data),
-    .read_data_valid   (unit0_read_data_valid)
+    .read_data_valid   (unit0_read_data_valid),
+    .inverse_clip      (inverse_clip)
   );
 
   acq_butterfly u_unit1 (
@@ -627,7 +642,8 @@ module tamegan_acq (
     .read_valid        (unit1_read_valid),
     .read_addr         (unit1_read_addr),
     .read_data         (unit1_read_data),
-    .read_data_valid   (unit1_read_data_valid)
+    .read_data_valid   (unit1_read_data_valid),
+    .inverse_clip      ()
   );
 
   acq_product u_product (
@@ -651,7 +667,9 @@ module tamegan_acq (
     .win_acc_req     (win_acc_req),
     .win_addr        (win_addr),
     .win_acc_valid   (win_acc_valid),
-    .win_acc_data    (win_acc_data)
+    .win_acc_data    (win_acc_data),
+    .acc_clip        (acc_clip),
+    .drain_clip      (drain_clip)
   );
 
   acq_peak u_peak (

@@ -157,6 +157,20 @@ if {$mode eq "func"} {
       compare_ports $netlist_ports $lib_ports
     }
 
+    item "$corner liberty area" {
+      if {$cell eq ""} {
+        error "no cell"
+      }
+      lassign $::env(CHECK_DIE) die_width die_height
+      set area [get_property $cell area]
+      set die_area [expr {$die_width * $die_height}]
+      # the reader keeps areas in single precision, about 0.3 um2 here
+      if {abs($area - $die_area) > 1.0} {
+        error [format "area %.1f um2, the die is %.1f um2" $area $die_area]
+      }
+      format "area %.1f um2 as the die" $area
+    }
+
     # arcs by related pin, role and port
     set arcs {}
     if {$cell ne ""} {

@@ -18,14 +18,17 @@ idle-power:
 check-views:
 	DATABASE=$(BACKEND_BUILD)/6_final.odb scripts/check_views.sh $(BACKEND_VIEWS)
 
-# the same check on a copy of the views without the LEF pin irq_done and with
-# a source line in the shift constraints, which must fail on both
+# the same check on a copy of the views without the LEF pin irq_done, with the
+# slow model's area set to a cell total and with a source line in the shift
+# constraints, which must fail on all three
 CHECK_VIEWS_BAD := build/checks_own/check_views_bad
 
 check-views-fault:
 	rm -rf $(CHECK_VIEWS_BAD)
 	mkdir -p $(CHECK_VIEWS_BAD)/views
-	cp $(foreach view,.v _slow.lib _fast.lib _func.sdc,$(BACKEND_VIEWS)/tamegan_acq$(view)) $(CHECK_VIEWS_BAD)/views
+	cp $(foreach view,.v _fast.lib _func.sdc,$(BACKEND_VIEWS)/tamegan_acq$(view)) $(CHECK_VIEWS_BAD)/views
+	sed -E '0,/^ *area : [0-9.]+/s//    area : 4541134.500/' \
+	  $(BACKEND_VIEWS)/tamegan_acq_slow.lib >$(CHECK_VIEWS_BAD)/views/tamegan_acq_slow.lib
 	awk '$$0 == "  PIN irq_done" {skip = 1} !skip {print} $$0 == "  END irq_done" {skip = 0}' \
 	  $(BACKEND_VIEWS)/tamegan_acq.lef >$(CHECK_VIEWS_BAD)/views/tamegan_acq.lef
 	sed '/^current_design /a source /opt/signoff/sdc.tcl' \
@@ -34,6 +37,7 @@ check-views-fault:
 	  scripts/check_views.sh $(CHECK_VIEWS_BAD)/views >$(CHECK_VIEWS_BAD)/check_views.log
 	grep -E "^(FAIL|check views)" $(CHECK_VIEWS_BAD)/check_views.log
 	grep -qx "FAIL lef pins: missing irq_done" $(CHECK_VIEWS_BAD)/check_views.log
+	grep -qx "FAIL slow liberty area: area 4541134.5 um2, the die is 5277262.2 um2" $(CHECK_VIEWS_BAD)/check_views.log
 	grep -q "^FAIL shift sdc portable: line [0-9]* sources a file: source /opt/signoff/sdc.tcl$$" $(CHECK_VIEWS_BAD)/check_views.log
 	grep -qx "check views: FAIL" $(CHECK_VIEWS_BAD)/check_views.log
 
@@ -50,19 +54,22 @@ edge-drop:
 
 .PHONY: checksums check-checksums check-checksums-fault
 
-# stage checksums of the build, and against the release's record
-RELEASE_CHECKSUMS := runs/release_checksums.txt
+# stage checksums of the build, and against the record of an earlier build of
+# the same sources given as CHECKSUM_RECORD
+CHECKSUM_LIST := $(BACKEND_BUILD)/reports/checksums.txt
 
 checksums:
 	scripts/checksums.sh
 
 check-checksums: checksums
-	scripts/compare_checksums.sh $(BACKEND_BUILD)/reports/checksums.txt $(RELEASE_CHECKSUMS)
+	@[ -n "$(CHECKSUM_RECORD)" ] || { echo "checksums: FAIL, no CHECKSUM_RECORD given"; exit 1; }
+	scripts/compare_checksums.sh $(CHECKSUM_LIST) $(CHECKSUM_RECORD)
 
-# the same comparison against a record whose GDS digest has one digit changed
+# the comparison against a copy of the build's own list whose GDS digest has one
+# digit changed, after checksums
 check-checksums-fault:
 	mkdir -p build/checks_own
-	sed -E '/^gds /s/ ([0-9a-f])/ \1x/' $(RELEASE_CHECKSUMS) >build/checks_own/checksums_bad.txt
-	! scripts/compare_checksums.sh $(BACKEND_BUILD)/reports/checksums.txt build/checks_own/checksums_bad.txt \
+	sed -E '/^gds /s/ ([0-9a-f])/ \1x/' $(CHECKSUM_LIST) >build/checks_own/checksums_bad.txt
+	! scripts/compare_checksums.sh $(CHECKSUM_LIST) build/checks_own/checksums_bad.txt \
 	  >build/checks_own/checksums_bad.log
 	grep -qx "checksums: FAIL, first differing stage gds" build/checks_own/checksums_bad.log

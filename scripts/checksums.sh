@@ -10,39 +10,19 @@ out=${CHECKSUMS:-$backend/reports/checksums.txt}
 work=${CHECKSUM_WORK:-$backend/checksums}
 mkdir -p "$work" "$(dirname "$out")"
 
-# CHECKSUM_STAGES=eco1 takes the stages of ECO 1, with FLOW_BUILD and
-# BACKEND_BUILD at its synthesis and its backend folder
-case ${CHECKSUM_STAGES:-release} in
-  release)
-    stages=(
-      "synth $flow/1_synth.v"
-      "floorplan $flow/floorplan.odb"
-      "placed $flow/placed.odb"
-      "scan $backend/scan.odb"
-      "cts $backend/cts.odb"
-      "global_route $backend/global_route.odb"
-      "global_route_repaired $backend/global_route_repaired.odb"
-      "antenna $backend/antenna.odb"
-      "route $backend/route.odb"
-      "route_eco $backend/route_eco.odb"
-      "final $backend/6_final.odb"
-    )
-    ;;
-  eco1)
-    stages=(
-      "synth $flow/1_synth.v"
-      "patch $backend/patch.tcl"
-      "place $backend/place.odb"
-      "route $backend/route.odb"
-      "route_eco $backend/route_eco.odb"
-      "final $backend/6_final.odb"
-    )
-    ;;
-  *)
-    echo "checksums: unknown CHECKSUM_STAGES ${CHECKSUM_STAGES}" >&2
-    exit 1
-    ;;
-esac
+stages=(
+  "synth $flow/1_synth.v"
+  "floorplan $flow/floorplan.odb"
+  "placed $flow/placed.odb"
+  "scan $backend/scan.odb"
+  "cts $backend/cts.odb"
+  "global_route $backend/global_route.odb"
+  "global_route_repaired $backend/global_route_repaired.odb"
+  "antenna $backend/antenna.odb"
+  "route $backend/route.odb"
+  "route_eco $backend/route_eco.odb"
+  "final $backend/6_final.odb"
+)
 
 : >"$out.new"
 for entry in "${stages[@]}"; do

@@ -6,7 +6,7 @@ to 65,536 complex 2-bit samples at 62 Msps and confirms the E5 signal by a paral
 code-phase search over 512 lags (84.5 chips), one pass for each of up to eight
 Doppler bins, with 1,024-point transforms in two butterfly units and a 24-bit
 coherent accumulator. It is a flat block on IHP SG13G2 at 85 MHz, with 33,602
-logic cells after synthesis and eight SRAM macros.
+logic cells in release 1.1's synthesis and eight SRAM macros.
 
 ![routed layout](runs/eco1.png)
 
@@ -16,71 +16,33 @@ in the north row, the accumulator and one work bank of each butterfly unit in th
 middle row, the other work banks in the south row, and the logic in the two
 channels between them.
 
-## Release 1.2
+## Releases
 
-Release 1.2 is ECO 1 on the release 1.1 database, at commit c690892. ECO 1 adds
-two sticky bits to `STATUS`: bit 8 `ACC_SATURATED` (a write of the coherent
-accumulator was clipped to 24 bits) and bit 9 `INVERSE_CLIPPED` (the inverse
-transform clipped a value to 12 bits). The block was past RTL freeze, so the
-released RTL, constraints and flow scripts stay as they are and rebuild the
-release 1.1 database exactly. The RTL, model, document, bench and constraint
-changes are patches in `eco/eco1/` that `make eco1-source` applies to a copy
-under `build/eco1/source/`, and `make eco1` changes the routed release database
-by script: it stops unless the database equals the release's checksums,
-synthesizes the patched RTL, copies the changed registers' cones into the
-database, places the 30 new cells with every release cell locked, routes again,
-repairs antennas and fills. `make signoff RELEASE=1` builds the release
-database, then the ECO, runs the sign-off command on both configurations
-(`signoff/tamegan_acq.toml` and `signoff/tamegan_acq_eco1.toml`) and the
-project's own checks on both final databases. The integration notes
-(`doc/integration.rst`, section Release 1.2) give the new bits and what changed
-in the views.
+| Release | Commit | What it is | Final checksums (SHA-256) | Rebuild |
+| --- | --- | --- | --- | --- |
+| 1.2 | c690892 | ECO 1 on the release 1.1 database: `STATUS` bit 8 `ACC_SATURATED` (a write of the coherent accumulator was clipped to 24 bits) and bit 9 `INVERSE_CLIPPED` (the inverse transform clipped a value to 12 bits), 30 cells added, nothing moved | DEF `5c109ec80d04892e3ce1655c7bc55afe1248fad446ceadc93b58c0b92ab2149e`, database file `9b1b11c6a9c2615eb4b9fe1a7e7d24e51d22a44d1ef85aeba46a4849bd3c4e91`, GDS `8834117e059d4c5609766f96fd6846aced3f46432269b57ad27ff4f2a7164f45`; every stage in `runs/eco1_checksums.txt` | checkout of c690892, `make signoff RELEASE=1` (builds release 1.1, then the ECO) |
+| 1.1 | fe78216 | the base build: frozen RTL, scan, clock tree, routing and the routed repair stage | DEF `a14c14c000e82ffd71b6feaccb7649fbb99408156a3562d9f53dcce3bb1a5d34`, database file `74997b6b48ffa80f1cdaf729ea1fead6731a63e597dca59d4d50857e963cf190`, GDS `a83d3d95e2f4d17f33486a4e555d759370eaae64209185b36d73ab37a159fb7a`; every stage in `runs/release_checksums.txt` | checkout of fe78216, `make signoff RELEASE=1` |
 
-The release run (run G, `runs/release_1.2.rst`) was `make signoff RELEASE=1`
-from a clean checkout with an empty build folder: the release database in 2
-hours (equal to the release's checksums at every stage), ECO 1 in 42 minutes
-(equal to the ECO's checksums at every stage), both sign-off runs side by side
-in 44 minutes, and the 18 project checks in 26 minutes, all passed.
-
-**The block is not signed off.** With the release bars, the ECO configuration
-passed 30 checks and failed one, the mutant score (run G), and the release
-configuration passed 29 and failed the same item. The first sign-off of the ECO
-configuration (run E in `runs/eco1.rst`, without the release bars) passed 28
-checks, including [frozen] (no release cell moved or removed, pins, outline and
-clock tree kept) and the ECO's goals (30 cells added,
-at most 60; 0 removed; 0 moved; 182 nets rerouted, at most 376). One item is open
-as in release 1.1, the mutant score over all modules, 24 of 30 against a bar of
-26, with the same six survivors (`signoff/pending`). Its gate simulation failed
-once, on a vector file that a concurrent rebuild of the patched copy had removed,
-and passed 24 of 24 when run again alone on the same database; the rule that
-rebuilt the copy now goes by content.
-
-The ECO repeats exactly: runs F and G, on two other builds of the release
-database, gave the same files as run E at every stage
-(`runs/eco1_checksums.txt`). Checksums of
-release 1.2:
-
-| Item | SHA-256 |
-| --- | --- |
-| final database as DEF (`write_def`) | `5c109ec80d04892e3ce1655c7bc55afe1248fad446ceadc93b58c0b92ab2149e` |
-| final database file (`6_final.odb`) | `9b1b11c6a9c2615eb4b9fe1a7e7d24e51d22a44d1ef85aeba46a4849bd3c4e91` |
-| GDS with the dates of its BGNLIB and BGNSTR records cleared | `8834117e059d4c5609766f96fd6846aced3f46432269b57ad27ff4f2a7164f45` |
-
-## Release 1.1
-
-Release 1.1 is commit fe78216 and the start of release 1.2. Its release run of
-the sign-off command ended SIGNOFF FAIL with 29 checks passed and one failed, the
-same mutant score; every project check passed (run record
-`runs/release_1.1.rst`). Two builds from clean checkouts, and the release run
-after them, gave the same database at every stage (`runs/repeatable_build.rst`),
-recorded in `runs/release_checksums.txt`: final DEF
-`a14c14c000e82ffd71b6feaccb7649fbb99408156a3562d9f53dcce3bb1a5d34`, final
-database file `74997b6b48ffa80f1cdaf729ea1fead6731a63e597dca59d4d50857e963cf190`,
-GDS with its dates cleared
-`a83d3d95e2f4d17f33486a4e555d759370eaae64209185b36d73ab37a159fb7a`. Release 1.0
+The DEF is the final database written by `write_def`; the GDS digest is taken
+with the dates of its BGNLIB and BGNSTR records cleared. Release 1.0 (81b0f67)
 did not repeat: its scan stage removed tie cells in the order of their memory
 addresses, which changed the ids of later cells and with them the detailed
 routing.
+
+**Neither release is signed off.** Release 1.2's release run (run G,
+`runs/release_1.2.rst`) was `make signoff RELEASE=1` from a clean checkout with
+an empty build folder: the release 1.1 database in 2 hours, equal to its
+checksums at every stage, ECO 1 in 42 minutes, equal to the ECO's checksums at
+every stage, both sign-off configurations side by side in 44 minutes, and the 18
+project checks in 26 minutes, all passed. With the release bars the ECO
+configuration passed 30 checks and failed one, the mutant score over all
+modules (24 of 30 against a bar of 26), and the release 1.1 configuration passed
+29 and failed the same item. The first sign-off of the ECO configuration (run E
+in `runs/eco1.rst`) also passed [frozen] (no release cell moved or removed,
+pins, outline and clock tree kept) and the ECO's goals (30 cells added, at most
+60; 0 removed; 0 moved; 182 nets rerouted, at most 376). The integration notes
+(`doc/integration.rst`, section Release 1.2: ECO 1) give the new bits and what
+changed in the views.
 
 One step of the tools does not repeat byte for byte: antenna repair runs pin
 access on its new diodes in parallel, and their access points are numbered in an
@@ -88,15 +50,31 @@ order that changes from run to run. The antenna stage's database file therefore
 differs between builds (653 bytes in builds B and C), while its DEF and every
 later database are equal. The checksums compare that stage by its DEF alone.
 
+## Current sources
+
+The sources at the head of `main` are ahead of release 1.2 and are not built as
+a release. They carry ECO 1's function in the RTL, model, test vectors,
+testbench, constraints and documents, so `make signoff` at the head builds a new
+base database of release 1.2's function from synthesis on, in which the clipping
+bits are placed, routed and stitched into the scan chains like the rest of the
+logic. No layout of these sources has been signed off, and no record of their
+stage checksums exists yet: `make signoff` writes them
+(`build/backend/reports/checksums.txt`) for the next release to record, and
+`make check-checksums CHECKSUM_RECORD=FILE` compares a build with such a record.
+ECO 1's own build (its patches, make rules, netlist patch and stage scripts, and
+the ECO configuration of the sign-off command) is in the history at c690892 and
+not at the head. The landing checks pass on these sources (CI_FIGURES).
+
 ## Targets
 
-Setup at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V,
+The table is release 1.2's, from its release run (run G,
+`runs/release_1.2.rst`), whose figures equal those of the first sign-off of the
+ECO configuration and the project's checks on the ECO database (run E,
+`runs/eco1.rst`). Where release 1.1's figure differs, it follows in brackets
+(release run, `runs/release_1.1.rst`). No figure here is of the current sources.
+Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V,
 -40 C), with 5% OCV, the specification's uncertainty, propagated clocks and
-extracted parasitics, unless stated. The figures are release 1.2's, from the
-sign-off of the ECO configuration and the project's checks on the ECO database
-in run E (`runs/eco1.rst`), which run G (`runs/release_1.2.rst`) repeated with
-the same figures; where release 1.1's figure differs, it follows in brackets
-(release run, `runs/release_1.1.rst`).
+extracted parasitics, unless stated.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -131,8 +109,7 @@ release 1.1's netlist and the 30 patch cells.
 | `tests/cases/` | testbench vectors generated by the model |
 | `tb/` | self-checking top-level testbench and unit benches |
 | `flow/` | synthesis configuration, constraints by mode and the flow's Tcl stages |
-| `eco/` | ECO 1: its patches of the sources (`eco/eco1/`), its make rules, netlist patch script, stages and layout picture script |
-| `signoff/` | sign-off configurations of release and ECO, the locked limits, and the pending list |
+| `signoff/` | sign-off configuration, the locked limits, and the pending list |
 | `scripts/` | the project's own checks |
 | `runs/` | table of runs and run records |
 
@@ -141,21 +118,19 @@ release 1.1's netlist and the 30 patch cells.
 The project needs the installed `signoff` command (version 1.6d), which is the
 sign-off: only its verdict SIGNOFF PASS signs the design off. It also needs
 OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator,
-Icarus Verilog, KLayout, GNU patch, the IHP SG13G2 PDK in `$PDK_ROOT`, Python 3
+Icarus Verilog, KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, Python 3
 with numpy, and pytest, which `.ci/run` installs when it is missing.
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the landing checks that CI runs: model tests, unit benches, the four-state check of the RTL, lock, design, bench, coverage and mutants, the flow through placement with its floorplan check, scan stitching with its check (and the check seen failing on mixed chains), the early sign-off run, and lock, design and bench of the ECO configuration on the patched copy |
+| `make test` | the landing checks that CI runs: model tests, unit benches, the four-state check of the RTL, lock, design, bench, coverage and mutants, the flow through placement with its floorplan check, scan stitching with its check (and the check seen failing on mixed chains), and the early sign-off run |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make views` | scan stitching, clock tree, routing, the routed repair stage (`flow/eco.tcl`), fill, GDS and the hand-off views (LEF, Liberty, netlist, SDC of both modes, SPEF) |
-| `make signoff` | every stage of the release database to GDS and the views, then ECO 1 on it (`make eco1`), the sign-off command on both configurations side by side (`RELEASE=1` applies the release bars), then the project's checks on each final database: scan chains, scan flush, four-state check and idle power ratio on the final netlist, the views read back (and, for the release, a damaged copy seen failing), the timing models against flat timing, the drop with the grid fed at its strap ends, and every stage's checksums against the record (`runs/release_checksums.txt`, `runs/eco1_checksums.txt`; a damaged record seen failing) |
-| `make eco1-source` | applies the patches of ECO 1 (STATUS bits 8 and 9) to a copy of the sources under `build/eco1/source` |
-| `make eco1` | synthesizes the patched RTL, checks the release database against its checksums, and runs the ECO's stages on it to GDS and the views of release 1.2 in `build/eco1/backend/views` |
-| `make eco1-bench` | lock, design and bench of the ECO configuration on the patched copy (part of `make test`) |
+| `make signoff` | every stage to GDS and the views, the sign-off command (`RELEASE=1` applies the release bars), then the project's checks on the final database: scan chains, scan flush, four-state check and idle power ratio on the final netlist, the views read back (and a damaged copy seen failing), the timing models against flat timing, the drop with the grid fed at its strap ends, and the stage checksums, written for the run record (and a damaged copy seen failing in the comparison) |
+| `make check-checksums CHECKSUM_RECORD=FILE` | compares the build's stage checksums with a record of an earlier build of the same sources |
 | `make unit` | the unit benches |
 
 `build/` holds every result and may be a link to a cache folder.
