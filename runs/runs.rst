@@ -110,3 +110,12 @@ corner. Before the clock tree the clocks are ideal and hold is not yet repaired.
      - 0
      - 0
      - 30 cells added, none moved
+   * - `sources with ECO 1's function <merged_sources.rst>`_
+     - bc78af1, landing checks
+     - placement
+     - +1.598
+     - 0
+     - -0.280 (ideal clocks, before the tree)
+     - not routed
+     - not routed
+     - 54% placed

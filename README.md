@@ -63,7 +63,9 @@ stage checksums exists yet: `make signoff` writes them
 `make check-checksums CHECKSUM_RECORD=FILE` compares a build with such a record.
 ECO 1's own build (its patches, make rules, netlist patch and stage scripts, and
 the ECO configuration of the sign-off command) is in the history at c690892 and
-not at the head. The landing checks pass on these sources (CI_FIGURES).
+not at the head. The landing checks pass on these sources; their placed timing (setup +1.598 ns
+at the slow corner after placement) and scan chains are in
+`runs/merged_sources.rst`.
 
 ## Targets
 
