@@ -36,10 +36,14 @@ First round
        d = 4095 + 4095j.
      - high
      - All butterfly outputs saturate to 12 bits, in the model and the RTL.
-     - ``strong`` (saturates the inverse input and stage 0), model test of a
-       saturating signal (saturates the accumulator over 120 segments, which no short
-       run of the release bench reaches; the bench of ECO 1 saturates it in a pass
-       of 26 segments on a constant snapshot, section ECO 1)
+     - ``strong``: the strong case clips the inverse input and stage 0, and the
+       stage_clip case clips inverse stage 0 alone, each against the model. The
+       same run saturates the accumulator twice, in the saturate case over 120
+       segments (accumulator window and clipping bits against the model) and in a
+       pass of 26 segments on a constant snapshot with ``CODE_RATE`` 0, where
+       ``ACC_SATURATED`` must stay 0 until the product pass of the last segment and
+       be set at the end. Model tests of a saturating signal and of the constant
+       pass at 25 and 26 segments.
    * - DR3
      - Capture length and segment count are not tied. L = 16,384 with S = 120 reads
        unwritten words, L = 0 sets the flag on every pass, S = 0 reports the previous
@@ -286,11 +290,13 @@ The stage_clip case is written by model/make_cases.py.
        a halving stage and every inverse stage halves.
      - ``strong``, case stage_clip (the inverse input fits at ``ACC_SHIFT`` 2,
        inverse stage 0 and one forward output clip): the bit is read during the
-       run, after the segment and before ``DONE``, and matches the model at the
+       run, no earlier than the segment and the inverse load allow (8,806 cycles
+       after the START request) and before ``DONE``, and matches the model at the
        end. Model tests of a stage clip and of the stage_clip case.
 
 Apart from these rows, ``strong`` checks that a legal start and a core reset each
 clear both bits. For these checks ``ACC_SATURATED`` is set by a pass of 26
 segments on a constant snapshot with ``CODE_RATE`` 0, which saturates the
-accumulator in its last segment (a model test confirms the segment). The saturate
-case would need 99 segments for each such check.
+accumulator in its last segment (a model test confirms the segment, and a
+``STATUS`` read 195,000 cycles after the START request finds neither bit set).
+The saturate case would need 99 segments for each such check.

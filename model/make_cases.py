@@ -106,6 +106,16 @@ def cases():
         best_pass=0,
     )
     yield Case(
+        "single",
+        "the shift1 snapshot, S = 1, two equal passes from chip 10,228 with no carrier step, CODE_SIGNS 0x5A",
+        nominal_config(1, 2, WORKLOAD_DOPPLER, carrier_step=0, code_start_chip=10228, code_start_fraction=0xF000_0000,
+                       code_signs=0x5A, acc_shift=NOMINAL_SHIFT - 1, threshold=4 * THRESHOLD),
+        workload_beats,
+        codes,
+        best_pass=0,
+        status=0,
+    )
+    yield Case(
         "noise",
         "noise alone, two passes, no detection",
         nominal_config(3, 2, WORKLOAD_DOPPLER - STEP),
