@@ -201,16 +201,21 @@ bar while they stand.
        carrier (acq_sequencer.sv line 94), hold the CODE read enable during
        writes (sram_1p_1024x64.sv line 14), clear the first-segment flag at the
        last segment (acq_sequencer.sv line 206), keep the segment counter
-       running outside a pass (acq_sequencer.sv line 293) and hold the access
-       gate open after a window access (acq_bridge.sv line 340).
+       running outside a pass (acq_sequencer.sv line 293) and keep a clock gate
+       open after the access that opened it (acq_bridge.sv line 345, line 340
+       in release 1.1).
      - low
      - None in the design, because no port shows any of the six. The wipe-off
        always ends a load after the replica, the carrier, the flag and the count
        are loaded again at the start of a run or pass before they are used,
        every use of the code row follows a fresh read, and the open gate clocks
-       only registers that are idle or refilled before use. The RTL is frozen,
-       and the score stays on the pending list with three attempts for each
-       survivor.
+       only registers that are idle or refilled before use. The sign-off proof
+       decides none of them within its 20 s limit. Longer proofs of the same
+       mutant-against-original miters (table below) found two not equivalent,
+       each at a pin of an instance that the proof cuts out and never at a
+       port, and left four undecided. The RTL of the released layouts is
+       frozen, and the score stays on the pending list with three attempts for
+       each survivor.
      - ``busy``: aborts in the loads of segments 0 and 1, then an idle longer
        than the segment limit. ``core_reset``: a core reset in pass 1 followed
        by an illegal and a legal start, a core reset with START just taken, two
@@ -219,6 +224,55 @@ bar while they stand.
        snapshot read and idle beats before arming. ``signs``: code writes as
        the last core access before START. ``abort``: unit window reads before
        and after a run. None of them catches a survivor.
+
+The proofs were run on the sources of release 1.1, whose draw numbers the
+survivors 3, 7, 17, 25, 27 and 28. The current sources draw the same six
+mutations as 3, 8, 17, 25, 27 and 28. Each proof compares the mutant with the
+original design in one miter, in which memories, clock gates and other
+instances are cut out, so that their input pins are compared as outputs and
+their outputs are free. The sign-off command runs ABC's ``dprove`` on it under a
+CPU limit of 20 s, and every survivor stops on that limit. By hand, the same
+miters gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Limit
+     - Outcome
+   * - 3, replica load-done compare
+     - ``dprove`` 900 s, ``pdr`` 300 s
+     - undecided at both limits
+   * - 7 (8 now), pass carrier reset
+     - ``dprove`` 300 s, ``pdr`` 300 s
+     - ``dprove`` gave up undecided after 223 s, ``pdr`` undecided
+   * - 17, CODE read enable
+     - ``dprove`` 300 s
+     - not equivalent at frame 21 (41.6 s). Only the read enable (``A_REN``) of
+       the CODE macro differs, in the clock cycle of a code write. The kit's
+       memory model then also drives the written word on ``A_DOUT`` until the
+       next read
+   * - 25, first-segment flag
+     - ``dprove`` 900 s, ``pdr`` 300 s
+     - ``dprove`` gave up undecided after 481 s, ``pdr`` undecided
+   * - 27, segment counter
+     - ``dprove`` 900 s, ``pdr`` 300 s
+     - undecided at both limits
+   * - 28, access clock gate
+     - ``dprove`` 300 s
+     - not equivalent at frame 27 (49.1 s). Only the enable (``GATE``) of the
+       three unit 0 clock gates differs, from the cycle in which the access
+       timer runs out after a unit 0 window access
+
+A frame of these miters is a step in which any set of the 11 clock nets ticks,
+not a ``clk`` cycle. In both counterexamples every other compared pin and every
+port stays equal. A comparison in simulation put the unmutated design beside
+each of mutants 17 and 28 and compared ``reg_rdata``, ``reg_ack``, ``irq_done``
+and ``scan_out`` at every clock edge of the 12 bench runs, from starts of all
+zeros and all ones. No sample differed, while the memory's read enable differed
+in 640 to 2,561 cycles a run and the gate enables in 14,683 to 234,808. The same
+comparison showed a mutant that the bench catches (23) at ``irq_done``. That
+comparison bench was a scratch copy and is not kept.
 
 ECO 1
 -----
