@@ -12,6 +12,14 @@ xcheck:
 idle-power:
 	NETLIST=$(NETLIST) SPEF=$(SPEF) DATABASE=$(DATABASE) scripts/idle_power.sh
 
+.PHONY: power-groups
+
+# standard-cell power by group of the final netlist, in the windows of
+# idle-power-final and from its activity, and the clock trees' root chains.
+# It expects a balancing chain at the root of each tree, as in release 1.2.
+power-groups:
+	NETLIST=$(BACKEND_VIEWS)/tamegan_acq.v PARASITICS=$(BACKEND_BUILD)/6_final scripts/power_groups.sh
+
 .PHONY: check-views check-views-fault compare-views
 
 # hand-off views read back in fresh sessions
@@ -61,8 +69,9 @@ CHECKSUM_LIST := $(BACKEND_BUILD)/reports/checksums.txt
 checksums:
 	scripts/checksums.sh
 
-check-checksums: checksums
+check-checksums:
 	@[ -n "$(CHECKSUM_RECORD)" ] || { echo "checksums: FAIL, no CHECKSUM_RECORD given"; exit 1; }
+	scripts/checksums.sh
 	scripts/compare_checksums.sh $(CHECKSUM_LIST) $(CHECKSUM_RECORD)
 
 # the comparison against a copy of the build's own list whose GDS digest has one

@@ -28,7 +28,8 @@ for file in "$netlist" "$parasitics".{nominal,max,min}.spef "$func_sdc" "$activi
   "$activity"/{full,idle}.log "$activity/power.log"; do
   [ -s "$file" ] || fail "missing $file"
 done
-for file in "$netlist" "$parasitics".nominal.spef "$func_sdc"; do
+# the activity must come from this netlist; constraints come from a checkout, so their dates say nothing
+for file in "$netlist" "$parasitics".nominal.spef; do
   [ "$file" -ot "$activity/full.pins.saif" ] || fail "$file is newer than the activity in $activity"
 done
 

@@ -65,7 +65,10 @@ ECO 1's own build (its patches, make rules, netlist patch and stage scripts, and
 the ECO configuration of the sign-off command) is in the history at c690892 and
 not at the head. The landing checks pass on these sources; their placed timing (setup +1.598 ns
 at the slow corner after placement) and scan chains are in
-`runs/merged_sources.rst`.
+`runs/merged_sources.rst`. Release 1.2's standard-cell power by clock-tree group,
+the starting figures for the next base, is in `runs/idle_power_groups.rst`: at
+idle the balancing chains at the two tree roots, the ungated register trees and
+the delay buffers ahead of the clock gates draw 1.755 mW of the 2.762 mW.
 
 ## Targets
 
@@ -133,6 +136,7 @@ with numpy, and pytest, which `.ci/run` installs when it is missing.
 | `make views` | scan stitching, clock tree, routing, the routed repair stage (`flow/eco.tcl`), fill, GDS and the hand-off views (LEF, Liberty, netlist, SDC of both modes, SPEF) |
 | `make signoff` | every stage to GDS and the views, the sign-off command (`RELEASE=1` applies the release bars), then the project's checks on the final database: scan chains, scan flush, four-state check and idle power ratio on the final netlist, the views read back (and a damaged copy seen failing), the timing models against flat timing, the drop with the grid fed at its strap ends, and the stage checksums, written for the run record (and a damaged copy seen failing in the comparison) |
 | `make check-checksums CHECKSUM_RECORD=FILE` | compares the build's stage checksums with a record of an earlier build of the same sources |
+| `make power-groups` | standard-cell power of the final netlist by clock-tree group, in the idle and full-load windows of the idle power check, and what the balancing chain at each tree's root lines up (`runs/idle_power_groups.rst`); it expects such a chain, as release 1.2's trees have |
 | `make unit` | the unit benches |
 
 `build/` holds every result and may be a link to a cache folder.
