@@ -63,12 +63,17 @@ stage checksums exists yet: `make signoff` writes them
 `make check-checksums CHECKSUM_RECORD=FILE` compares a build with such a record.
 ECO 1's own build (its patches, make rules, netlist patch and stage scripts, and
 the ECO configuration of the sign-off command) is in the history at c690892 and
-not at the head. The landing checks pass on these sources; their placed timing (setup +1.598 ns
+not at the head. The timing models written at the head state the die area as
+the block's area, where those of releases 1.1 and 1.2 state the tool's cell
+total (`doc/integration.rst`, section Release 1.2: ECO 1).
+
+The landing checks pass on these sources. Their placed timing (setup +1.598 ns
 at the slow corner after placement) and scan chains are in
-`runs/merged_sources.rst`. Release 1.2's standard-cell power by clock-tree group,
-the starting figures for the next base, is in `runs/idle_power_groups.rst`: at
-idle the balancing chains at the two tree roots, the ungated register trees and
-the delay buffers ahead of the clock gates draw 1.755 mW of the 2.762 mW.
+`runs/merged_sources.rst`. Release 1.2's standard-cell power by clock-tree
+group, the starting figures for the next base, is in
+`runs/idle_power_groups.rst`: at idle the balancing chains at the two tree
+roots, the ungated register trees and the delay buffers ahead of the clock gates
+draw 1.755 mW of the 2.762 mW.
 
 ## Targets
 
