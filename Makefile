@@ -10,7 +10,7 @@ all: place
 
 # the landing checks, as CI runs them
 test:
-	scripts/run_checks.sh model unit xcheck function ci-place ci-scan early
+	scripts/run_checks.sh model unit xcheck function ci-place ci-scan check-spares-placed early compare-outline-placed compare-outline-placed-fault
 
 model:
 	$(PYTHON) -m pytest -q model
@@ -57,6 +57,7 @@ ci:
 # checks on the final database and netlist. The stage checksums are written for
 # the run record; a release compares a second build with them (check-checksums).
 RELEASE_CHECKS := check-scan-final scan-shift xcheck-final idle-power-final check-views check-views-fault \
+  compare-outline compare-outline-fault check-spares check-spares-fault clock-insertion \
   compare-views edge-drop checksums check-checksums-fault
 
 signoff: final views

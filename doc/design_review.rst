@@ -354,3 +354,103 @@ segments on a constant snapshot with ``CODE_RATE`` 0, which saturates the
 accumulator in its last segment (a model test confirms the segment, and a
 ``STATUS`` read 195,000 cycles after the START request finds neither bit set).
 The saturate case would need 99 segments for each such check.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base with spare cells and a clock network that costs less
+while the engine idles. Its plan was checked in the same way before the work
+started, by working cases through it against the requirements, the scripts and
+RTL of the released design, and the idle power by group of release 1.2 (run
+record Idle power by group, release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Spare flip-flops with their clocks tied low are registers without a clock.
+       The scan stage stops on registers without scan, a scan spare with a tied
+       clock has no clock root, and 120 to 260 register clock pins without a
+       clock fail the constrained check, which no allow entry excuses. The base
+       could never sign off.
+     - high
+     - Spare groups hold combinational and tie cells only. Spare flip-flops are
+       added only if a trial shows that scan flip-flops with a tied D, on a gated
+       tree and on a chain, pass scan stitching and the constrained,
+       equivalence, structure and clocks checks. Otherwise the specification
+       states that a metal-only change cannot add a register.
+     - The scan stage and a sign-off run limited to logic and timing on a
+       placed database with spares, before the power grid is fixed, and the own
+       spare check. Open: release 2.0 is not yet built.
+   * - B2
+     - Moving a flip-flop to the clock of the unit that it serves breaks
+       function. ``ACC_SATURATED`` behind ``u_product_gate`` misses a W1C write
+       while idle and the clear of a legal start, because the gate gives its
+       first edge two cycles later. ``reg_ack`` behind ``u_file_gate`` never rises
+       on a local register read and never falls after a write.
+     - medium
+     - Sticky status bits, synchronizers, the sequencer state and the handshake,
+       read data and interrupt flip-flops of the register port stay ungated.
+       Every ungated flip-flop is listed with its reason in the specification
+       (section Idle power, Ungated flip-flops), and one moves under a gate only
+       where that list shows that it needs no edge while the gate is shut. A
+       path that the remaining skew breaks is fixed at its data end (a register
+       stage for the clipping flag inside the product unit, hold buffers at
+       ``reg_ack``).
+     - ``strong`` (W1C writes and the clear of a legal start) and ``codes``
+       (register reads and writes while idle) of the locked testbench, the
+       table of ungated flip-flops in the specification, and routed timing of
+       the paths into ``u_bridge.acc_saturated``, into the port valid
+       flip-flops of the butterfly units and at ``reg_ack``. Open: release 2.0
+       is not yet built.
+   * - B3
+     - The ``ctl_clk`` flip-flops of the register port would split across two
+       depths. Without the root chain the ungated port flip-flops are clocked
+       near 0.75 ns at slow and the port registers behind ``u_file_gate`` near
+       1.6 ns, about 0.75 ns from their mean, against the 0.5 ns that the clocks
+       check allows (2% of 25 ns, as that is more than 300 ps).
+     - medium
+     - The register port's flip-flops on ``ctl_clk``, gated and ungated, are
+       built to the same depth from one point.
+     - The clocks check of the sign-off command, and the own insertion and skew
+       script at both corners after the clock tree. Open: release 2.0 is not yet
+       built.
+   * - B4
+     - The spare grid covered only the two logic channels. The clock pins are at
+       x 1671 to 1690 um on the north edge, so the new gates, root buffers and
+       ungated flip-flops in the gap between SNAP1 and CODE lie 280 to 380 um
+       from any group of the north channel, as do cells south of the south
+       channel.
+     - medium
+     - Groups cover every row area outside the macro halos, and the own spare
+       check measures the distance from every placed logic cell to its nearest
+       group.
+     - The own spare check, seen failing once. Open: release 2.0 is not yet
+       built.
+   * - B5
+     - Spare names of the form spare_GROUP_TYPE repeat within a group that holds
+       two cells of one type. The database refuses or renames them, and an ECO
+       script cannot use a hand-off list with repeated names.
+     - medium
+     - Spares are named spare_GROUP_TYPE_INDEX.
+     - The own spare check (unique names) and the spare list view. Open: release
+       2.0 is not yet built.
+
+The same round estimated, without timing, that the farthest gated sinks (unit
+0 and its banks, about 3 mm of wire from the ``clk`` pin) cannot come down to
+the first planned insertion of about 2 ns at slow. The tree is therefore built
+as an always-on spine to regional taps, with the gates and a local tree for the
+ungated flip-flops at each tap, and the far insertion is reported instead of
+forced down. The fixed part of the idle figure (about 0.78 mW for the clock pins
+of the ungated flip-flops, the gates and leakage) leaves little margin under
+half of release 1.2's figure, so the aim is at most 1.6 mW. The change at full
+load was estimated as near zero. Reset removal from the core's reset
+synchronizer to the far gated flip-flops and scan-shift hold between ungated and
+gated flip-flops were not worked as cases. Both are timed at both corners like
+any other path.

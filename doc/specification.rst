@@ -575,6 +575,143 @@ is given 0.5% (6 mV at 1.20 V), measured with ideal supplies at its TopMetal2
 pins, and the chip grid the other 2.5% up to those pins. The block's share leaves
 room for a chip grid that joins only part of the straps.
 
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells are inserted in the floorplan, after the power grid and
+before global placement, so that a later metal-only change finds gates near any
+logic. Every input of a spare is tied low through a tie cell of its own group
+and every output is left open, so the spares draw leakage only. The spares and
+their tie nets are placed FIXED and marked dont_touch in the floorplan database,
+so global placement, repair, detailed placement, the clock tree and routed repair
+leave them where they are. A change that uses a spare must first clear
+dont_touch on that spare and on the nets that it reconnects.
+
+Each group holds these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+     - Cells of ECO 1 that it serves
+   * - ``sg13g2_inv_2``, ``sg13g2_inv_4``
+     - 2
+     - 1 each
+     - 6 inverters, and the tie high (a spare inverter puts out 1)
+   * - ``sg13g2_nand2_2``
+     - 1
+     - 2
+     - 2 two-input NAND gates, and with another spare the 3 three-input and
+       the 1 four-input NAND gates
+   * - ``sg13g2_nor2_2``
+     - 1
+     - 2
+     - 2 two-input NOR gates
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 3
+     - 1 AND-OR-invert gate, and with an inverter the 2 AND-OR gates
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 3
+     - 3 OR-AND-invert gates
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 3
+     - a 2:1 select, or a two-input AND with A0 left on the tie net
+   * - ``sg13g2_buf_4``
+     - 1
+     - 1
+     - a buffer for a long new net
+   * - ``sg13g2_tielo``
+     - 2
+     - 
+     - the tie-offs, 8 inputs each
+
+The mix follows the 23 gates that ECO 1 added (besides its 7 flip-flops), of
+which inverters and NAND gates were the most common, 6 each. Because every
+input is tied low, an AND-OR-invert gate whose B1 stays on the tie net and an
+OR-AND-invert gate whose A2 stays on it act as two-input NAND gates, so a group
+offers up to three of them. The 16 inputs of a group need two tie cells at the
+kit's fanout limit of 8. A group is 14.88 um wide and two rows high.
+
+The groups hold no flip-flops, so a metal-only change cannot add a register.
+A spare flip-flop with its clock tied would be an unclocked register, which the
+scan stage and the timing checks refuse.
+
+Groups are named ``spare_gNNN``, numbered from the south-west corner row by row
+to the east and north. A cell is named ``spare_GROUP_TYPE_INDEX``, where TYPE is
+the cell name without the library prefix and drive strength and INDEX counts
+the cells of that type in the group from 0 (``spare_g012_inv_1`` is the
+``sg13g2_inv_4`` of group 12). The tie nets are ``spare_GROUP_low_INDEX``.
+
+Grid
+^^^^
+
+The core is divided into a grid of cells no larger than 210 um on a side. Each
+grid cell that contains rows with room for a group gets one group, placed on the
+row and site grids at the spot nearest the centre of the grid cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - core
+     - 2774.40 x 1829.52 um
+   * - grid, at most 210 um
+     - 14 x 9 cells of 198.17 x 203.28 um
+   * - half the diagonal of a grid cell
+     - 141.9 um
+   * - grid cells with a group
+     - 81 of 126
+   * - spare cells
+     - 81 x 10 = 810 (648 gates and 162 tie cells)
+   * - spare area
+     - 8,524 um2, 1.6% of the synthesized standard-cell area
+   * - share of the logic
+     - 2.4% of the 33,486 cells of the synthesized netlist without the
+       mapper's buffers (1.9% of all 43,517)
+
+A grid cell that lies wholly over macros and their halos gets no group, and in
+a cell that they partly cover the group moves onto the rows. The groups cover
+the gap between SNAP1 and CODE under the clock pins (six groups), the area
+under CODE, the strip between WB0B and WB1B and the strip east of WB1A and
+WB1B. Starting utilization counts the synthesized cells and the macros only,
+so the spares do not change the outline.
+
+Every placed logic cell must lie within 150 um of the centre of a group, in a
+straight line. A group at the centre of its grid cell is at most 141.9 um from
+any point of that cell, and the remaining 8 um allows for the move onto the row
+and site grids. A group 150 um away is at most 212 um away along the routing
+directions, so a change that takes a signal to a spare and back adds at most
+about 425 um of wire, 73 fF at the platform's 0.173 fF/um. A size-1 gate of the
+kit drives that with a transition of about 0.49 ns at the slow corner
+(``sg13g2_nand2_1``), a quarter of its 0.3 pF limit, and a size-2 spare drives
+it back with about 0.25 ns. In the first placement with spares the farthest of
+41,412 placed logic cells was 140.9 um from its nearest group.
+
+Spare list
+^^^^^^^^^^
+
+The hand-off includes ``tamegan_acq_spares.txt`` beside the LEF, one line per
+spare cell, sorted by name: instance name, cell, x and y of the lower-left
+corner in um, and orientation.
+
+.. code-block:: text
+
+   spare_g000_a21oi_0 sg13g2_a21oi_1 756.480 120.960 R0
+
+The spare check reads the final database and this list. It fails unless every
+group holds the cells above under their names, every input of a spare is on a
+tie net of its own group with at most 8 loads, no spare output has a load,
+every spare is fixed and dont_touch, on VDD and VSS, on a row site outside the
+halos and clear of other cells, on no scan or clock net and on no chain of the
+scan listing, every placed logic cell is within 150 um of a group, and the list
+gives every spare with its cell and position.
+
 Idle power
 ----------
 
@@ -606,6 +743,352 @@ These registers are not gated:
 - the synchronizers and reset synchronizers on ``clk``,
 - the handshake, read data, status synchronizers and interrupt flip-flops of the
   register port on ``ctl_clk``.
+
+Ungated flip-flops
+~~~~~~~~~~~~~~~~~~
+
+The synthesized netlist of the current sources has 236 flip-flops that no clock
+gate drives, 166 on ``clk`` and 70 on ``ctl_clk``. The tables give each register
+by its RTL name, with its flip-flop count in the netlist and the event that needs
+its edge while a gate is shut. A gate takes its enable in the cycle before the
+edge, so a register that changes at the edge on which an enable first rises gets
+no edge behind that gate. Every gate also opens in shift mode, and every
+register in the tables has an asynchronous reset, so neither mode nor reset
+needs an ungated edge.
+
+The gates are named by instance. ``u_record_gate`` clocks the configuration copy,
+the result table and the core read data of the bridge (enable
+``record_clock_on``). ``u_capture_gate``, ``u_snap0_gate`` and ``u_snap1_gate``
+share ``snapshot_on``, ``u_wipeoff_gate`` and ``u_peak_gate`` take
+``pass_active``, ``u_replica_gate`` and ``u_code_gate`` share ``replica_on``, the
+three gates of each butterfly unit share ``unit0_on`` or ``unit1_on``, and
+``u_product_gate`` and ``u_acc_gate`` share ``product_on``. ``u_file_gate`` is
+the only gate on ``ctl_clk``.
+
+Four registers have other names or widths in the netlist. Synthesis encodes
+``u_bridge.state`` in five flip-flops and ``u_regs.state`` in six (one-hot).
+``u_bridge.access_gate[0]`` is merged into ``access_gate[1]``, because a command
+sets both. ``u_sequencer.pass_index`` is named ``result_pass`` after the output
+that it drives. ``u_sequencer.run_busy`` drives nothing at the top and is
+removed.
+
+.. list-table:: ``clk``, control bridge (65)
+   :header-rows: 1
+   :widths: 30 6 8 56
+
+   * - Register
+     - Bits
+     - Clock
+     - Edge needed while the gate is shut
+   * - ``u_bridge.u_req_sync``
+     - 2
+     - ``clk``
+     - Synchronizes the access request. An access arrives while every gate is
+       shut, and no gate opens until the request has passed this synchronizer.
+   * - ``u_bridge.u_ctl_alive_sync``
+     - 2
+     - ``clk``
+     - Synchronizes the control reset. A control reset while idle must drop
+       ``core_ack`` and ``core_ready`` with every gate shut, and ``core_ready``
+       must rise again after it before the control side sends a request.
+   * - ``u_bridge.state``
+     - 5
+     - ``clk``
+     - Leaves ``CORE_IDLE`` on the synchronized request with every gate shut and
+       returns to it from ``CORE_FINISH`` with ``u_record_gate`` shut. Its states
+       ``CORE_EXECUTE`` and ``CORE_WINDOW`` are terms of ``record_clock_on``.
+   * - ``u_bridge.timer``
+     - 3
+     - ``clk``
+     - Loaded as an access is taken, with every gate shut. It counts the cycles
+       that an opened gate gets before the access executes and after it, in
+       ``CORE_FINISH``, where ``u_record_gate`` is shut after a ``STATUS`` write or
+       a result read.
+   * - ``u_bridge.access_live``
+     - 1
+     - ``clk``
+     - Set as an access is taken and cleared by a control reset at any time, both
+       with every gate shut.
+   * - ``u_bridge.access_rejected``, ``u_bridge.access_command``,
+       ``u_bridge.access_status``, ``u_bridge.access_code``,
+       ``u_bridge.access_window``, ``u_bridge.access_arm_legal``,
+       ``u_bridge.access_start_legal``
+     - 7
+     - ``clk``
+     - Loaded as an access is taken, before any gate is open. They select the
+       gates that the access opens and its outcome.
+   * - ``u_bridge.access_gate``
+     - 6
+     - ``clk``
+     - The enables that an access adds to the gates of the units that it uses.
+       They are loaded with every gate shut, and an enable cannot be clocked by
+       its own gate.
+   * - ``u_bridge.core_ack``
+     - 1
+     - ``clk``
+     - Rises when a ``STATUS`` write (W1C) or a core register read executes, and
+       falls in ``CORE_FINISH`` as the request falls, where ``u_record_gate`` is
+       shut unless the access is a command or a pass runs. A control reset also
+       clears it.
+   * - ``u_bridge.core_ready``
+     - 1
+     - ``clk``
+     - Falls once an access is taken, rises when the bridge returns to
+       ``CORE_IDLE`` and follows a control reset, each with every gate shut.
+   * - ``u_bridge.code_write``
+     - 1
+     - ``clk``
+     - The write pulse of a code word clears in ``CORE_FINISH`` with
+       ``u_record_gate`` shut. It needs no edge while ``u_code_gate`` is shut
+       (list below).
+   * - ``u_bridge.win_addr``
+     - 12
+     - ``clk``
+     - The window address serves five units whose gates open one at a time, so
+       it changes while the gates of the other four are shut. It needs no edge
+       while ``u_record_gate`` is shut (list below).
+   * - ``u_bridge.win_snap_req``, ``u_bridge.win_code_req``,
+       ``u_bridge.win_acc_req``, ``u_bridge.win_unit0_req``,
+       ``u_bridge.win_unit1_req``
+     - 5
+     - ``clk``
+     - None. Each window request needs no edge while the gate of its unit or
+       ``u_record_gate`` is shut (list below).
+   * - ``u_bridge.capture_busy``, ``u_bridge.snapshot_valid``
+     - 2
+     - ``clk``
+     - Changed by ``capture_done`` at the end of a capture, when no pass runs and
+       ``u_record_gate`` is shut. They need no edge while ``u_capture_gate`` is
+       shut (list below).
+   * - ``u_bridge.capture_tail``
+     - 3
+     - ``clk``
+     - Counts after a capture with ``u_record_gate`` shut. It is a term of
+       ``snapshot_on`` and needs no edge while ``u_capture_gate`` is shut (list
+       below).
+   * - ``u_bridge.capture_arm``, ``u_bridge.capture_abort``
+     - 2
+     - ``clk``
+     - Pulses of an arm or abort command, which executes while no pass runs and
+       the pass gates are shut. They need no edge while ``u_capture_gate`` or
+       ``u_record_gate`` is shut (list below).
+   * - ``u_bridge.run_start``, ``u_bridge.pass_busy``
+     - 2
+     - ``clk``
+     - Set by a legal start at the edge before the sequencer raises
+       ``pass_active``, with ``u_wipeoff_gate`` and ``u_peak_gate`` shut. They need
+       no edge while ``u_record_gate`` is shut (list below).
+   * - ``u_bridge.run_abort``
+     - 1
+     - ``clk``
+     - None. The abort pulse is set and cleared while a pass runs, and it needs
+       no edge while ``u_record_gate`` is shut (list below).
+   * - ``u_bridge.record_tail``
+     - 3
+     - ``clk``
+     - Counts the four cycles after ``pass_busy`` falls, the last of them after
+       ``pass_active`` has fallen. It is a term of ``record_clock_on`` and needs no
+       edge while ``u_record_gate`` is shut (list below).
+   * - ``u_bridge.done``, ``u_bridge.err_illegal``, ``u_bridge.err_busy``
+     - 3
+     - ``clk``
+     - Set by an illegal start or a rejected access and cleared by a W1C write to
+       ``STATUS`` while idle, with every pass gate shut. They need no edge while
+       ``u_record_gate`` is shut (list below).
+   * - ``u_bridge.codes_valid``
+     - 1
+     - ``clk``
+     - Set by the write of code word 639 while idle, with every pass gate shut. It
+       needs no edge while ``u_code_gate`` or ``u_record_gate`` is shut (list
+       below).
+   * - ``u_bridge.acc_saturated``
+     - 1
+     - ``clk``
+     - Cleared by a W1C write while idle, with ``u_product_gate`` shut, and by a
+       legal start at the edge that sets ``run_start``, two edges before
+       ``u_product_gate`` gives its first edge. It needs no edge while
+       ``u_record_gate`` is shut (list below).
+   * - ``u_bridge.inverse_clipped``
+     - 1
+     - ``clk``
+     - Cleared in the same two cases, with ``u_unit0_gate`` and ``u_product_gate``
+       shut. It needs no edge while ``u_record_gate`` is shut (list below).
+
+.. list-table:: ``clk``, sequencer and core reset (101)
+   :header-rows: 1
+   :widths: 30 6 8 56
+
+   * - Register
+     - Bits
+     - Clock
+     - Edge needed while the gate is shut
+   * - ``u_sequencer.state``
+     - 4
+     - ``clk``
+     - Leaves ``IDLE`` on ``run_start`` at the edge that raises ``pass_active``,
+       while every pass gate is still shut.
+   * - ``u_sequencer.pass_active``
+     - 1
+     - ``clk``
+     - The enable of ``u_wipeoff_gate`` and ``u_peak_gate`` and a term of every
+       other pass gate's enable. It rises with those gates shut.
+   * - ``u_sequencer.settle_count``, ``u_sequencer.pass_index``
+     - 5
+     - ``clk``
+     - Loaded at the edge that takes ``run_start``, with every pass gate shut.
+   * - ``u_sequencer.pass_carrier``
+     - 32
+     - ``clk``
+     - Loaded with ``CARRIER_START`` at the edge that takes ``run_start``, with
+       ``u_wipeoff_gate`` shut.
+   * - ``u_sequencer.segment_count``
+     - 16
+     - ``clk``
+     - After an abort inside a segment it counts on to 65,535 while idle, with
+       every pass gate shut. No port sees these counts, because ``pass_start``
+       and ``load_start`` restart it, but a move under a gate would change its
+       states.
+   * - ``u_sequencer.cooldown``
+     - 3
+     - ``clk``
+     - None. It counts while ``pass_active`` is high (list below).
+   * - ``u_sequencer.first_seen``, ``u_sequencer.second_seen``,
+       ``u_sequencer.load_segment``, ``u_sequencer.product_first``,
+       ``u_sequencer.transform_inverse``
+     - 11
+     - ``clk``
+     - None. They change only inside a run (list below).
+   * - ``u_sequencer.pass_start``, ``u_sequencer.load_start``,
+       ``u_sequencer.unit0_transform_start``, ``u_sequencer.unit1_transform_start``,
+       ``u_sequencer.product_start``, ``u_sequencer.drain_start``,
+       ``u_sequencer.search_start``, ``u_sequencer.result_valid``,
+       ``u_sequencer.run_done``, ``u_sequencer.unit_abort``
+     - 10
+     - ``clk``
+     - None. Each pulse rises inside a run and clears before ``pass_active``
+       falls (list below).
+   * - ``u_sequencer.segment_open``, ``u_sequencer.segment_cycles``
+     - 17
+     - ``clk``
+     - None. They are set and cleared at ``load_start``, ``drain_start`` and
+       ``pass_start`` (list below).
+   * - ``u_core_reset``
+     - 2
+     - ``clk``
+     - Releases the core reset. Every gate enable is low while the core is in
+       reset, so the release must run on the ungated clock.
+
+.. list-table:: ``ctl_clk``, register port and control reset (70)
+   :header-rows: 1
+   :widths: 30 6 8 56
+
+   * - Register
+     - Bits
+     - Clock
+     - Edge needed while the gate is shut
+   * - ``u_regs.state``
+     - 6
+     - ``ctl_clk``
+     - Takes every request with ``u_file_gate`` shut, and decides when the gate
+       opens (in ``PORT_ACCESS`` for a write or a core access, and in
+       ``PORT_DELAY`` for a window read or an accepted code write).
+   * - ``u_regs.port_core``, ``u_regs.port_write``
+     - 2
+     - ``ctl_clk``
+     - Loaded in ``PORT_IDLE`` as a request is taken, with ``u_file_gate`` shut.
+   * - ``u_regs.reg_ack``
+     - 1
+     - ``ctl_clk``
+     - Rises for a local register read in ``PORT_ACCESS``, where ``u_file_gate``
+       stays shut, and falls in ``PORT_HOLD`` after every access, also with the
+       gate shut.
+   * - ``u_regs.reg_rdata``
+     - 32
+     - ``ctl_clk``
+     - Loaded by a local read in ``PORT_ACCESS`` and by a core read other than
+       the window in ``PORT_DELAY``, and cleared in ``PORT_HOLD``, each with
+       ``u_file_gate`` shut.
+   * - ``u_regs.core_req``
+     - 1
+     - ``ctl_clk``
+     - Falls in ``PORT_WAIT`` on the synchronized acknowledge or a core reset,
+       with ``u_file_gate`` shut.
+   * - ``u_regs.access_lost``
+     - 1
+     - ``ctl_clk``
+     - Set in ``PORT_LOST`` and cleared by a ``STATUS`` write in ``PORT_DELAY``,
+       both with ``u_file_gate`` shut.
+   * - ``u_regs.irq_done``
+     - 1
+     - ``ctl_clk``
+     - Follows the synchronized ``DONE`` in every cycle, so the interrupt rises
+       and falls while no access runs.
+   * - ``u_regs.u_ack_sync``, ``u_regs.u_ready_sync``,
+       ``u_regs.u_core_alive_sync``
+     - 6
+     - ``ctl_clk``
+     - Synchronize the core's acknowledge, its ready level and the core reset,
+       which decide in ``PORT_ACCESS``, ``PORT_WAIT`` and ``PORT_LOST`` whether a
+       request may rise or has ended, while ``u_file_gate`` is shut.
+   * - ``u_regs.u_capture_busy_sync``, ``u_regs.u_pass_busy_sync``,
+       ``u_regs.u_done_sync``, ``u_regs.u_err_illegal_sync``,
+       ``u_regs.u_err_busy_sync``, ``u_regs.u_snapshot_valid_sync``,
+       ``u_regs.u_codes_valid_sync``, ``u_regs.u_acc_saturated_sync``,
+       ``u_regs.u_inverse_clipped_sync``
+     - 18
+     - ``ctl_clk``
+     - Carry the core's status levels to ``STATUS`` and ``irq_done``. The levels
+       change while no access runs (``DONE`` at the end of a run), and a
+       ``STATUS`` read is a local read that never opens ``u_file_gate``.
+   * - ``u_ctl_reset``
+     - 2
+     - ``ctl_clk``
+     - Releases the control reset, while ``file_clock_on`` is low.
+
+No register of ``ctl_clk`` can move under ``u_file_gate``, because each of the
+70 changes at an edge at which that gate is shut.
+
+The registers below need no edge while the named gate is shut, and can move
+under it. The case is shown for each. A move changes which paths run between the
+ungated and the gated trees, so they are timed again after it.
+
+- Under ``u_wipeoff_gate`` or ``u_peak_gate`` (41 bits): ``cooldown``,
+  ``first_seen``, ``second_seen``, ``load_segment``, ``product_first``,
+  ``transform_inverse``, ``segment_open``, ``segment_cycles`` and the ten pulses
+  of the sequencer. ``pass_active`` rises at the edge that takes ``run_start``, at
+  which none of them changes (``cooldown`` is written 0, and it is 0 already or
+  counting with ``pass_active`` still high), and it falls
+  when ``cooldown`` runs out, four cycles after the sequencer returns to
+  ``IDLE`` at the end of a run or on an abort. Every other change of these
+  registers falls between those edges, because ``state`` is not ``IDLE`` or
+  ``cooldown`` is counting.
+- Under ``u_record_gate`` (31 bits): ``win_addr`` and the five window requests,
+  ``run_start``, ``run_abort``, ``capture_arm``, ``capture_abort``,
+  ``pass_busy``, ``record_tail``, ``done``, ``err_illegal``, ``err_busy``,
+  ``codes_valid``, ``acc_saturated`` and ``inverse_clipped``. Each changes only
+  at an edge after a cycle in ``CORE_EXECUTE`` or ``CORE_WINDOW`` (both terms of
+  ``record_clock_on``), in ``CORE_FINISH`` of a command (while
+  ``access_gate[1]`` is held), while ``pass_busy`` is high, or while
+  ``record_tail`` counts the four cycles after ``pass_busy`` falls. The clipping
+  bits need the last case. After an abort the units stop their clipping reports
+  at the second edge after the abort executes, two edges before ``record_tail``
+  runs out.
+- Under ``u_capture_gate`` (5 bits): ``capture_busy``, ``snapshot_valid`` and
+  ``capture_tail``. They change when an arm or abort command executes (while
+  ``access_gate[1]`` is held), on ``capture_done`` while ``capture_busy`` or
+  ``capture_tail`` is set, and as ``capture_tail`` counts down, which is itself a
+  term of ``snapshot_on``. ``capture_arm`` and ``capture_abort`` can move there by
+  the command case.
+- Under ``u_code_gate`` or ``u_replica_gate`` (1 bit besides the above):
+  ``code_write``. ``access_gate[3]`` is set from the edge that takes a code write
+  until ``timer`` runs out in ``CORE_FINISH``, which covers the edge that sets
+  the pulse and the edge that clears it. ``win_code_req`` and ``codes_valid`` can
+  move there by the same case, and ``win_snap_req``, ``win_acc_req``,
+  ``win_unit0_req`` and ``win_unit1_req`` under the gate of their own unit with
+  ``access_gate`` bits 2, 4, 5 and 6.
+
+These are 78 of the 236 flip-flops. The other 158 (88 on ``clk`` and the 70 on
+``ctl_clk``) stay on the ungated clocks.
 
 RTL freeze
 ----------

@@ -84,12 +84,16 @@ BACKEND_VIEWS := $(BACKEND_BUILD)/views
 
 $(BACKEND_VIEWS)/$(FLOW_DESIGN).lef: $(BACKEND_BUILD)/6_final.gds $(BACKEND_VIEWS)/$(FLOW_DESIGN)_slow.lib \
   $(BACKEND_VIEWS)/$(FLOW_DESIGN)_fast.lib $(BACKEND_VIEWS)/$(FLOW_DESIGN)_func.sdc \
-  $(BACKEND_VIEWS)/$(FLOW_DESIGN)_shift.sdc flow/views.tcl
+  $(BACKEND_VIEWS)/$(FLOW_DESIGN)_shift.sdc $(BACKEND_VIEWS)/$(FLOW_DESIGN)_spares.txt flow/views.tcl
 	$(call BACKEND_OPENROAD,views,abstract)
 	cp $(BACKEND_BUILD)/6_final.max.spef $(BACKEND_VIEWS)/$(FLOW_DESIGN).max.spef
 	cp $(BACKEND_BUILD)/6_final.min.spef $(BACKEND_VIEWS)/$(FLOW_DESIGN).min.spef
 	cp $(BACKEND_BUILD)/6_final.gds $(BACKEND_VIEWS)/$(FLOW_DESIGN).gds
 	cp $(BACKEND_BUILD)/reports/scan_chains.txt $(BACKEND_VIEWS)/$(FLOW_DESIGN)_scan_chains.txt
+
+# spare cells, one line each
+$(BACKEND_VIEWS)/$(FLOW_DESIGN)_spares.txt: $(BACKEND_BUILD)/6_final.odb flow/spare_list.tcl
+	$(call BACKEND_OPENROAD,spare_list)
 
 $(BACKEND_VIEWS)/$(FLOW_DESIGN)_%.lib: $(BACKEND_BUILD)/6_final.odb flow/views.tcl
 	$(call BACKEND_OPENROAD,views,$*)

@@ -27,28 +27,21 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-
-# the die is 1.5 times as wide as high and the core sits at least 20 um
-# inside it on the site grid, so with margins mx and my the die height h
-# solves (1.5 h - mx) (h - my) = core area
+# the outline is held at the size that release 1.2 derived from its netlist
+# (52% starting utilization), so that the chip sees the same block
 set site_width 0.48
 set row_height 3.78
 set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
-set mx [expr {2 * $core_x0}]
-set my [expr {2 * $core_y0}]
-set a $die_aspect
-set b [expr {-($mx + $a * $my)}]
-set c [expr {$mx * $my - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-
-set core_width [expr {round(($a * $die_height - $mx) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - $my) / $row_height) * $row_height}]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_x0}]
+set core_height [expr {$die_height - 2 * $core_y0}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_width [expr {$core_width + $mx}]
-set die_height [expr {$core_height + $my}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "core $core_width x $core_height um is off the site and row grids"
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -230,5 +223,6 @@ scan_replace
 report_dft_config
 
 source [file dirname [info script]]/pdn.tcl
+source [file dirname [info script]]/spares.tcl
 
 write_db $flow_build/floorplan.odb

@@ -49,7 +49,7 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/stamps/synth
 	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
 
 # floorplan, scan replacement and power grid
-$(FLOW_BUILD)/stamps/floorplan: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON) FORCE
+$(FLOW_BUILD)/stamps/floorplan: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/spares.tcl $(FLOW_COMMON) FORCE
 	$(flow_stamp)
 
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/stamps/floorplan

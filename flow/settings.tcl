@@ -1,5 +1,6 @@
 # floorplan
 set design_name tamegan_acq
+set die_size {2814.72 1874.88}
 set core_utilization 0.52
 set utilization_tolerance 0.01
 set die_aspect 1.5
@@ -41,6 +42,13 @@ set min_route_layer Metal2
 set scan_chains 8
 set scan_chain_clocks {clk clk clk clk clk clk clk ctl_clk}
 set scan_chain_spread 1.15
+
+# spares
+set spare_pitch 210.0
+set spare_cells {sg13g2_inv_2 sg13g2_inv_4 sg13g2_buf_4 sg13g2_mux2_1 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1 sg13g2_o21ai_1}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_distance 150.0
 
 # placement
 set place_density 0.60

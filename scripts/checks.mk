@@ -82,3 +82,82 @@ check-checksums-fault:
 	! scripts/compare_checksums.sh $(CHECKSUM_LIST) build/checks_own/checksums_bad.txt \
 	  >build/checks_own/checksums_bad.log
 	grep -qx "checksums: FAIL, first differing stage gds" build/checks_own/checksums_bad.log
+
+.PHONY: compare-outline compare-outline-fault compare-outline-placed compare-outline-placed-fault
+
+OUTLINE_RECORD := flow/reference/release_1.2_outline.txt
+MACRO_RECORD := flow/reference/release_1.2_macros.txt
+OUTLINE_DATABASE ?= $(FLOW_BUILD)/global.odb
+OUTLINE_WORK := build/checks_own/compare_outline
+
+# outline and pins of the views LEF against release 1.2's
+compare-outline:
+	COMPARE_WORK=$(OUTLINE_WORK)/views scripts/compare_outline.sh $(BACKEND_VIEWS)/tamegan_acq.lef $(OUTLINE_RECORD)
+
+# the same check on a copy of the views LEF with clk moved 0.48 um east
+compare-outline-fault:
+	mkdir -p $(OUTLINE_WORK)/fault
+	awk '$$0 == "  PIN clk" {pin = 1} pin && $$1 == "RECT" {$$2 += 0.48; $$4 += 0.48} $$0 == "  END clk" {pin = 0} {print}' \
+	  $(BACKEND_VIEWS)/tamegan_acq.lef >$(OUTLINE_WORK)/fault/tamegan_acq.lef
+	! COMPARE_WORK=$(OUTLINE_WORK)/fault scripts/compare_outline.sh $(OUTLINE_WORK)/fault/tamegan_acq.lef $(OUTLINE_RECORD) \
+	  >$(OUTLINE_WORK)/fault/compare_outline.log
+	grep -E "^(FAIL|compare outline)" $(OUTLINE_WORK)/fault/compare_outline.log
+	grep -qx "FAIL pin clk: record has Metal2 1671.260 1873.880 1671.460 1874.880, now Metal2 1671.740 1873.880 1671.940 1874.880" \
+	  $(OUTLINE_WORK)/fault/compare_outline.log
+	grep -qx "compare outline: FAIL" $(OUTLINE_WORK)/fault/compare_outline.log
+
+# die, block pins and macro places of the placed database against release 1.2's
+compare-outline-placed: $(OUTLINE_DATABASE)
+	CHECK_DATABASE=$(OUTLINE_DATABASE) COMPARE_WORK=$(OUTLINE_WORK)/placed \
+	  scripts/compare_placed.sh $(OUTLINE_RECORD) $(MACRO_RECORD)
+
+# the same check against copies of the records with clk and ACC moved 0.48 um east
+compare-outline-placed-fault: $(OUTLINE_DATABASE)
+	mkdir -p $(OUTLINE_WORK)/placed_fault
+	awk '$$1 == "rect" && $$2 == "clk" {$$4 = sprintf("%.3f", $$4 + 0.48); $$6 = sprintf("%.3f", $$6 + 0.48)} {print}' \
+	  $(OUTLINE_RECORD) >$(OUTLINE_WORK)/placed_fault/outline_bad.txt
+	awk '$$1 == "u_product.u_acc.u_macro" {$$3 = sprintf("%.3f", $$3 + 0.48)} {print}' \
+	  $(MACRO_RECORD) >$(OUTLINE_WORK)/placed_fault/macros_bad.txt
+	! CHECK_DATABASE=$(OUTLINE_DATABASE) COMPARE_WORK=$(OUTLINE_WORK)/placed_fault \
+	  scripts/compare_placed.sh $(OUTLINE_WORK)/placed_fault/outline_bad.txt $(OUTLINE_WORK)/placed_fault/macros_bad.txt \
+	  >$(OUTLINE_WORK)/placed_fault/compare_placed.log
+	grep -E "^(FAIL|compare placed)" $(OUTLINE_WORK)/placed_fault/compare_placed.log
+	grep -q "^FAIL pin clk: record has Metal2 1671.740 " $(OUTLINE_WORK)/placed_fault/compare_placed.log
+	grep -q "^FAIL macro u_product.u_acc.u_macro: .* at (786.240, 631.260) R0 in the record" $(OUTLINE_WORK)/placed_fault/compare_placed.log
+	grep -qx "compare placed: FAIL" $(OUTLINE_WORK)/placed_fault/compare_placed.log
+
+.PHONY: check-spares check-spares-fault check-spares-placed
+
+# spare cells of the final database, with the spare list view and the chain
+# listing, and of the database that CI placed
+check-spares:
+	CHECK_DATABASE=$(BACKEND_BUILD)/6_final.odb CHECK_SPARE_LIST=$(BACKEND_VIEWS)/tamegan_acq_spares.txt \
+	  CHECK_SCAN_LIST=$(BACKEND_BUILD)/reports/scan_chains.txt $(call FLOW_OPENROAD,scripts/check_spares.tcl,check_spares)
+
+check-spares-placed: $(PLACED_ODB)
+	CHECK_DATABASE=$(PLACED_ODB) $(call FLOW_OPENROAD,scripts/check_spares.tcl,check_spares_placed)
+
+# the same check on a copy of the final database in which a spare's output
+# drives another spare, which must fail
+CHECK_SPARES_BAD := build/checks_own/check_spares_bad
+
+check-spares-fault:
+	mkdir -p $(CHECK_SPARES_BAD)
+	CHECK_DATABASE=$(BACKEND_BUILD)/6_final.odb CHECK_OUTPUT=$(CHECK_SPARES_BAD)/connected.odb \
+	  $(call FLOW_OPENROAD,scripts/spare_fault.tcl,spare_fault)
+	! CHECK_DATABASE=$(CHECK_SPARES_BAD)/connected.odb $(call FLOW_OPENROAD,scripts/check_spares.tcl,check_spares_fault)
+	grep -E "^(FAIL|check spares)" $(FLOW_BUILD)/logs/check_spares_fault.log
+	grep -qx "FAIL open outputs: spare_g000_nand2_0/Y drives spare_g000_inv_0/A" $(FLOW_BUILD)/logs/check_spares_fault.log
+	grep -qx "check spares: FAIL" $(FLOW_BUILD)/logs/check_spares_fault.log
+
+.PHONY: clock-insertion
+
+# clock insertion and skew of the final database by clock, tap and gate, at
+# the slow and the fast corner, one corner a session
+clock-insertion:
+	for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$(BACKEND_BUILD)/6_final.odb CLOCK_PARASITICS=$(BACKEND_BUILD)/6_final \
+	    CLOCK_REPORT=$(BACKEND_BUILD)/reports/clock_insertion_$$corner.rpt \
+	    $(call FLOW_OPENROAD,scripts/clock_insertion.tcl,clock_insertion_$$corner) || exit 1; \
+	done
+	cat $(BACKEND_BUILD)/reports/clock_insertion_slow.rpt $(BACKEND_BUILD)/reports/clock_insertion_fast.rpt
