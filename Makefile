@@ -56,7 +56,7 @@ ci:
 # every stage to GDS and the views, the sign-off command, then the project's own
 # checks on the final database and netlist. The stage checksums are written for
 # the run record; a release compares a second build with them (check-checksums).
-RELEASE_CHECKS := check-scan-final scan-shift xcheck-final idle-power-final check-views check-views-fault \
+RELEASE_CHECKS := check-scan-final scan-shift xcheck-final idle-power-final idle-power-goal-fault check-views check-views-fault \
   compare-outline compare-outline-fault check-spares check-spares-fault clock-insertion \
   compare-views edge-drop checksums check-checksums-fault
 

@@ -1090,6 +1090,108 @@ ungated and the gated trees, so they are timed again after it.
 These are 78 of the 236 flip-flops. The other 158 (88 on ``clk`` and the 70 on
 ``ctl_clk``) stay on the ungated clocks.
 
+None of the 78 is moved in release 2.0. A move is an RTL change, which needs its
+own verification, and the clock network below is built for the idle goal
+without it.
+
+Clock network
+~~~~~~~~~~~~~
+
+Each clock has one always-on spine from its port to regional taps, built of
+``sg13g2_buf_8`` with a repeater at least every 400 um. A tap lies at the middle
+of the ungated flip-flops of its region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Tap
+     - Ungated flip-flops
+     - Clock gates at the tap
+   * - ``clk``
+     - bridge, under the clock pins
+     - ``u_bridge``, ``u_core_reset``
+     - those whose loads lie nearer this tap (capture, wipe-off, replica,
+       record, SNAP0, SNAP1, CODE in the trial placement)
+   * - ``clk``
+     - sequencer, above ACC and WB1A
+     - ``u_sequencer``
+     - the others (both butterfly units and their banks, product, ACC, peak)
+   * - ``ctl_clk``
+     - register port
+     - ``u_regs``, ``u_ctl_reset``
+     - ``u_file_gate``
+
+A tap buffer drives at most eight loads, the gates of its region and one local
+buffer ahead of the region's ungated flip-flops, so a gated and an ungated
+flip-flop near one tap are each one cell and a tree below the tap. The tree
+builder builds only the local trees and the trees below the gates, and leaves
+the spines and taps as they are, so no branch is delayed to match another and no
+tree has a root chain of ``sg13g2_buf_16``. The gates are held at their taps
+while it runs. Each gate then drives one trunk, to the root of its tree or to a
+single-port SRAM's clock pin, with a repeater beside the gate and one every
+400 um. The trunks are gated, so they toggle only while their unit runs. The
+local buffers are ``sg13g2_buf_2``, a cell outside the tree builder's list,
+because it takes a net that one of its own buffer types drives as built.
+
+The register port of ``ctl_clk`` has port registers behind ``u_file_gate`` and on
+the local tree, and the clocks check holds port registers to 3% of the 25 ns
+period (0.75 ns) of their mean. Its local tree therefore has two stages, to
+match the gate and its trunk repeater. The far units of ``clk`` (unit 0 and its
+banks) are reached later than the ungated flip-flops. That insertion is
+reported, not forced down, and the paths between the ungated and the gated
+trees are repaired at their data ends (hold buffers at the capture pin).
+
+The release's idle goal was set from an estimate by group made before the
+first run of the new tree. It uses release 1.2's groups (run record Idle power
+by group, release 1.2), the trial placement's taps and 0.2 fF/um of clock wire at
+1.20 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.2, idle (mW)
+     - Release 2.0 estimate, idle (mW)
+   * - root chains of ``clk`` and ``ctl_clk``
+     - 0.306 + 0.058
+     - 0, none built
+   * - ``clk`` spine and taps, about 7 buffers and 1,640 um
+     - none
+     - 0.10
+   * - ``ctl_clk`` spine and tap, 3 buffers and 610 um
+     - none
+     - 0.02
+   * - ``clk`` ungated register trees
+     - 0.939
+     - 0.33, about 29 buffers for 167 flip-flops
+   * - ``clk`` delay buffers and other buffers ahead of the gates
+     - 0.256 + 0.219
+     - 0, the gates sit on the tap nets
+   * - ``ctl_clk`` ungated tree and branch to the gate
+     - 0.196 + 0.013
+     - 0.07, about 12 buffers
+   * - clock gates
+     - 0.021
+     - 0.021
+   * - clock pins of the 236 ungated flip-flops
+     - 0.745
+     - 0.745
+   * - other cells and leakage
+     - 0.009
+     - 0.01
+   * - total
+     - 2.762
+     - 1.30
+
+At full load the chains, the delay buffers and the smaller always-on trees save
+about 1.46 mW, and the longer gated trunks add about 0.8 mW at the gates' duty,
+so the estimate is about 33.6 mW against release 1.2's 34.22 mW. The release's
+goals are idle standard-cell power of at most 1.4 mW (the estimate and 0.1 mW
+for the uncertainty of the ungated trees, below the plan's 1.6 mW) and
+full-load standard-cell power of at most 34.22 mW, both at the typical corner in
+the windows of the idle power check.
+
 RTL freeze
 ----------
 

@@ -14,9 +14,10 @@ idle-power:
 
 .PHONY: power-groups
 
-# standard-cell power by group of the final netlist, in the windows of
-# idle-power-final and from its activity, and the clock trees' root chains.
-# It expects a balancing chain at the root of each tree, as in release 1.2.
+# standard-cell power by clock-tree group of the final netlist, in the
+# windows of idle-power-final and from its activity, beside release 1.2's
+# record (runs/idle_power_groups_1.2.txt), and each tree's root chain if it
+# has one
 power-groups:
 	NETLIST=$(BACKEND_VIEWS)/tamegan_acq.v PARASITICS=$(BACKEND_BUILD)/6_final scripts/power_groups.sh
 
@@ -161,3 +162,21 @@ clock-insertion:
 	    $(call FLOW_OPENROAD,scripts/clock_insertion.tcl,clock_insertion_$$corner) || exit 1; \
 	done
 	cat $(BACKEND_BUILD)/reports/clock_insertion_slow.rpt $(BACKEND_BUILD)/reports/clock_insertion_fast.rpt
+
+.PHONY: idle-power-goal-fault
+
+# the power step again on the traces of idle-power-final, against a goal of
+# 0.5 mW, which the clock pins of the ungated flip-flops alone exceed, so it
+# must fail at the goal
+GOAL_FAULT_WORK := build/checks_own/idle_goal_fault
+GOAL_FAULT_NETLIST ?= $(BACKEND_VIEWS)/tamegan_acq.v
+GOAL_FAULT_SPEF ?= $(BACKEND_BUILD)/6_final.nominal.spef
+GOAL_FAULT_ACTIVITY ?= build/checks_own/idle_power
+GOAL_FAULT_MW ?= 0.5
+
+idle-power-goal-fault:
+	mkdir -p $(GOAL_FAULT_WORK)
+	! NETLIST=$(GOAL_FAULT_NETLIST) SPEF=$(GOAL_FAULT_SPEF) ACTIVITY=$(GOAL_FAULT_ACTIVITY) IDLE_GOAL_MW=$(GOAL_FAULT_MW) \
+	  IDLE_POWER_WORK=$(GOAL_FAULT_WORK)/work scripts/idle_power.sh >$(GOAL_FAULT_WORK)/idle_power.log
+	grep -q "^idle goal: FAIL" $(GOAL_FAULT_WORK)/idle_power.log
+	grep -qx "idle power: FAIL" $(GOAL_FAULT_WORK)/idle_power.log

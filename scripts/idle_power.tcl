@@ -298,9 +298,21 @@ puts "full load [format %.3f [expr {$full_power * 1e3}]] mW$basis, whole back-to
 puts "idle [format %.3f [expr {$idle_power * 1e3}]] mW$basis, clocks running without pass or capture from $idle_start to $idle_end ns"
 puts "clock network (buffers, inverters and gates of the tree) [format %.3f [expr {$idle_clock * 1e3}]] mW idle, [format %.1f [expr {100.0 * $idle_clock / $idle_power}]]% of the idle figure; [format %.3f [expr {$full_clock * 1e3}]] mW at full load"
 puts "idle_power_ratio [format %.4f $ratio]$basis"
-if {$ratio <= $idle_limit} {
-  puts "idle power: PASS, [format %.4f $ratio] is within the specification's $idle_limit$basis"
+set ratio_met [expr {$ratio <= $idle_limit}]
+if {$ratio_met} {
+  puts "idle ratio: PASS, [format %.4f $ratio] is within the specification's $idle_limit$basis"
 } else {
-  puts "idle power: FAIL, [format %.4f $ratio] is above the specification's $idle_limit$basis"
+  puts "idle ratio: FAIL, [format %.4f $ratio] is above the specification's $idle_limit$basis"
+}
+
+# release goal for the idle figure
+set idle_goal_mw $::env(IDLE_POWER_GOAL_MW)
+set idle_mw [expr {$idle_power * 1e3}]
+set goal_met [expr {$idle_mw <= $idle_goal_mw}]
+puts "idle goal: [expr {$goal_met ? "PASS" : "FAIL"}], [format %.3f $idle_mw] mW against the release's goal of $idle_goal_mw mW$basis"
+if {$ratio_met && $goal_met} {
+  puts "idle power: PASS"
+} else {
+  puts "idle power: FAIL"
   exit 1
 }

@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # usage: scripts/power_groups.sh, with NETLIST=final.v, PARASITICS=6_final (the
 # .nominal, .max and .min SPEF beside it), FUNC_SDC the functional constraints,
-# ACTIVITY the work folder of a finished idle power check, POWER_GROUPS_WORK the work folder
+# ACTIVITY the work folder of a finished idle power check, POWER_GROUPS_WORK the work folder,
+# POWER_GROUPS_BASELINE the record of the release to compare with and POWER_GROUPS_LABEL
+# the name of this build in the record that it writes (record.txt in the work folder)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -17,6 +19,8 @@ parasitics=${PARASITICS:-build/backend/6_final}
 func_sdc=${FUNC_SDC:-flow/constraints/func.sdc}
 activity=${ACTIVITY:-build/checks_own/idle_power}
 work=${POWER_GROUPS_WORK:-build/checks_own/power_groups}
+baseline=${POWER_GROUPS_BASELINE:-runs/idle_power_groups_1.2.txt}
+label=${POWER_GROUPS_LABEL:-this build, commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)}
 
 for variable in PDK_ROOT FLOW_HOME; do
   [ -n "${!variable:-}" ] || fail "missing environment variable $variable"
@@ -53,7 +57,7 @@ rm -rf "$work"
 mkdir -p "$work"
 started=$(date +%s)
 
-# typical power, and the chains at slow and fast
+# typical power, and the root chains and insertion at slow and fast
 declare -A rc=([typical]=nominal [slow]=max [fast]=min)
 declare -A threads=([typical]=2 [slow]=1 [fast]=1)
 declare -A session
@@ -71,6 +75,7 @@ done
 echo "sessions $(( $(date +%s) - started )) s, on $netlist with $activity"
 
 POWER_GROUPS_CORNER=summary POWER_GROUPS_WORK=$work POWER_GROUPS_CHECK_FULL_MW=$full_mw POWER_GROUPS_CHECK_IDLE_MW=$idle_mw \
+POWER_GROUPS_BASELINE=$baseline POWER_GROUPS_LABEL=$label \
   tclsh scripts/power_groups.tcl 2>&1 | tee "$work/summary.log" || true
 grep -q "^power groups: \(PASS\|FAIL\)" "$work/summary.log" || fail "the summary stopped, see $work/summary.log"
 grep -q "^power groups: PASS" "$work/summary.log"

@@ -1,11 +1,31 @@
 set corner $::env(POWER_GROUPS_CORNER)
 set work $::env(POWER_GROUPS_WORK)
+set clocks {clk ctl_clk}
 
 # summary of the three sessions, run in tclsh
 if {$corner eq "summary"} {
   set tolerance 1e-4
   set check_tolerance_mw 0.001
   set failed 0
+
+  # groups of both trees, in table order
+  set rows {}
+  foreach clock $clocks {
+    lappend rows \
+      a chain_$clock "$clock, root chain" \
+      b trunk_$clock "$clock, trunk to gates and ungated flip-flops" \
+      b regs_$clock "$clock, ungated register trees" \
+      b branch_$clock "$clock, branches to the gates" \
+      b delay_$clock "$clock, delay buffers outside the chain" \
+      c gated_$clock "$clock, trees below the gates" \
+      d gate_$clock "$clock, clock gates" \
+      - diode_$clock "$clock, antenna diodes on clock nets" \
+      e flop_${clock}_ungated "$clock, ungated flip-flop clock pins" \
+      e flop_${clock}_gated "$clock, gated flip-flop clock pins"
+  }
+  lappend rows \
+    f flop_rest "flip-flops, data pins, outputs and leakage" \
+    f other "other cells"
 
   proc read_results {file} {
     if {![file exists $file]} {
@@ -22,9 +42,11 @@ if {$corner eq "summary"} {
   set counts [dict create]
   set opensta [dict create]
   set propagated [dict create]
-  set dummies [dict create]
   set structure {}
+  set chains [dict create]
+  set always_on [dict create]
   set number {[-+]?[0-9]+\.[0-9]+(?:e[-+][0-9]+)?}
+  set structure_line {^(always_on \w+ \d+ \d+|delay_cells \w+ \d+|dummy_cells \w+ \d+|chain \w+ \d+ \d+ \S+ \S+|chain_master \w+ \d+ \w+ \d+)$}
   foreach line [read_results $work/typical.txt] {
     if {[regexp "^power (full|idle) (\\w+) (\\d+) ($number) ($number) ($number) ($number)$" $line -> window key count internal switching leakage total]} {
       dict set power $window $key [list $internal $switching $leakage $total]
@@ -33,51 +55,47 @@ if {$corner eq "summary"} {
       dict set opensta $window [list $sequential $combinational $clock $macro]
     } elseif {[regexp "^propagated (full|idle) ($number) ($number) ($number) ($number)$" $line -> window sequential combinational clock macro]} {
       dict set propagated $window [list $sequential $combinational $clock $macro]
-    } elseif {[regexp {^dummy_cells (\w+) (\d+)$} $line -> key count]} {
-      dict set dummies $key $count
-    } elseif {[regexp {^(gated_chain_cells \d+|chain_cells \w+ \w+ \d+|chain_ends \w+ \S+ \S+|delay_cells \w+ \d+)$} $line]} {
+    } elseif {[regexp $structure_line $line]} {
       lappend structure $line
+      if {[regexp {^chain (\w+) (\d+) (\d+)} $line -> clock index length]} {
+        dict set chains "$clock $index" $length
+      } elseif {[regexp {^always_on (\w+) (\d+) (\d+)$} $line -> clock buffers large]} {
+        dict set always_on $clock [list $buffers $large]
+      }
     } else {
       error "$work/typical.txt: unread line '$line'"
     }
   }
+  foreach clock $clocks {
+    if {![dict exists $always_on $clock]} {
+      error "$work/typical.txt: no always_on line for $clock"
+    }
+  }
   set timing {}
+  set chain_slow [dict create]
   foreach side {slow fast} {
+    set side_lines {}
     foreach line [read_results $work/$side.txt] {
-      if {![regexp "^(gated_chain_cells \\d+|dummy_cells \\w+ \\d+|chain_cells \\w+ \\w+ \\d+|chain_ends \\w+ \\S+ \\S+|delay_cells \\w+ \\d+|chain_delay $side \\w+ (max|min) $number|insertion $side \\w+ \\d+ $number $number $number|reference $side \\S+ \\w+|slack $side \\w+ \\w+ (none|$number $number \\S+ \\S+))$" $line]} {
+      if {[regexp $structure_line $line]} {
+        continue
+      }
+      if {![regexp "^(chain_delay $side \\w+ \\d+ (max|min) $number|insertion $side \\w+ \\d+ $number $number $number|reference $side \\S+ \\w+|slack $side \\w+ \\w+ (none|$number $number \\S+ \\S+))$" $line]} {
         error "$work/$side.txt: unread line '$line'"
       }
-      lappend timing $line
+      lappend side_lines $line
+      if {$side eq "slow" && [regexp "^chain_delay slow (\\w+) (\\d+) max ($number)$" $line -> clock index delay]} {
+        dict set chain_slow "$clock $index" $delay
+      }
     }
-    set found [lmap line $timing {expr {[string match "* $side *" $line] ? [lindex $line 0] : [continue]}}]
-    foreach {kind expected} {chain_delay 4 slack 17} {
+    set found [lmap line $side_lines {lindex $line 0}]
+    foreach {kind expected} [list chain_delay [expr {2 * [dict size $chains]}] slack 17] {
       if {[llength [lsearch -all -exact $found $kind]] != $expected} {
         error "$work/$side.txt: [llength [lsearch -all -exact $found $kind]] $kind lines, expected $expected"
       }
     }
+    lappend timing {*}$side_lines
   }
 
-  set rows {
-    a chain_clk "clk, chain ahead of the ungated register tree"
-    a chain_ctl_clk "ctl_clk, chain ahead of the ungated register tree"
-    b tree_clk_regs "clk, ungated register tree below the chain"
-    b delay_clk "clk, delay buffers on the branches to the gates"
-    b tree_clk_ahead "clk, other buffers ahead of the gates"
-    c tree_clk_gated "clk, trees below the gates"
-    d tree_ctl_clk_regs "ctl_clk, ungated register tree below the chain"
-    d tree_ctl_clk_ahead "ctl_clk, branch to the gate"
-    d tree_ctl_clk_gated "ctl_clk, tree below the gate"
-    e gate_clk "clk, clock gates"
-    e gate_ctl_clk "ctl_clk, clock gate"
-    - diode_clk "clk, antenna diodes on clock nets"
-    - diode_ctl_clk "ctl_clk, antenna diodes on clock nets"
-    f flop_clk_ungated "clk, ungated flip-flop clock pins"
-    f flop_clk_gated "clk, gated flip-flop clock pins"
-    f flop_ctl_clk_ungated "ctl_clk, ungated flip-flop clock pins"
-    f flop_ctl_clk_gated "ctl_clk, gated flip-flop clock pins"
-    g flop_rest "flip-flops, data pins, outputs and leakage"
-    g other "other cells"
-  }
   set known [concat [lmap {letter key title} $rows {set key}] sram]
   foreach window {full idle} {
     foreach key [dict keys [dict get $power $window]] {
@@ -87,13 +105,14 @@ if {$corner eq "summary"} {
     }
   }
 
-  puts [format "%-3s %-50s %6s %6s  %9s %9s  %9s %9s" "" group cells dummy "full mW" "share" "idle mW" "share"]
-  set sums {full 0.0 idle 0.0}
+  # this build's figures, in mW
   set check(full) $::env(POWER_GROUPS_CHECK_FULL_MW)
   set check(idle) $::env(POWER_GROUPS_CHECK_IDLE_MW)
+  set sums {full 0.0 idle 0.0}
+  set this [dict create]
   foreach window {full idle} {
     lassign [dict get $opensta $window] sequential combinational clock
-    set cells($window) [expr {($sequential + $combinational + $clock) * 1e3}]
+    set opensta_mw($window) [expr {($sequential + $combinational + $clock) * 1e3}]
   }
   foreach {letter key title} $rows {
     set figures {}
@@ -103,17 +122,138 @@ if {$corner eq "summary"} {
         set total [expr {[lindex [dict get $power $window $key] 3] * 1e3}]
       }
       dict set sums $window [expr {[dict get $sums $window] + $total}]
-      lappend figures $total [expr {100.0 * $total / $cells($window)}]
+      lappend figures $total
     }
-    set count [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
-    set dummy [expr {[dict exists $dummies $key] ? [dict get $dummies $key] : 0}]
-    puts [format "%-3s %-50s %6d %6d  %9.4f %8.2f%%  %9.4f %8.2f%%" $letter $title $count $dummy {*}$figures]
+    dict set this $key [list [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}] {*}$figures]
   }
-  puts [format "%-3s %-64s  %9.4f %9s  %9.4f" "" "sum of the groups" [dict get $sums full] "" [dict get $sums idle]]
-  puts [format "%-3s %-64s  %9.4f %9s  %9.4f" "" "OpenSTA, sequential + combinational + clock" $cells(full) "" $cells(idle)]
-  puts [format "%-3s %-64s  %9.3f %9s  %9.3f" "" "idle power check, standard cells" $check(full) "" $check(idle)]
-  puts [format "%-3s %-50s %6d %6s  %9.4f %9s  %9.4f" "" "SRAM macros, apart" [dict get $counts sram] "" \
-    [expr {[lindex [dict get $power full sram] 3] * 1e3}] "" [expr {[lindex [dict get $power idle sram] 3] * 1e3}]]
+  set sram [list [dict get $counts sram] [expr {[lindex [dict get $power full sram] 3] * 1e3}] \
+    [expr {[lindex [dict get $power idle sram] 3] * 1e3}]]
+
+  set definitions {
+    chain "run of single-load buffers from the clock port up to the first buffer that fans out"
+    trunk "always-on buffer outside the chain whose cone holds clock gates and ungated flip-flops"
+    regs "always-on buffer outside the chain whose cone holds ungated flip-flops or SRAM clock pins only"
+    branch "always-on buffer outside the chain whose cone holds clock gates only"
+    delay "tree builder's delay buffer (delaybuf_*) on an always-on net outside the chain"
+    gated "buffer below a clock gate"
+    dummy "buffer without a load, counted with the buffer or gate that drives it"
+  }
+
+  # root chains: cells, and the longest run's late delay at slow
+  proc chain_line {clock runs cells delay} {
+    if {$runs == 0} {
+      return "$clock root chain: none"
+    }
+    set noun [expr {$cells == 1 ? "cell" : "cells"}]
+    if {$runs == 1} {
+      return [format "%s root chain: %d %s, %.3f ns slow" $clock $cells $noun $delay]
+    }
+    return [format "%s root chain: %d runs, %d %s, longest %.3f ns slow" $clock $runs $cells $noun $delay]
+  }
+  foreach clock $clocks {
+    set runs 0
+    set chain_cells 0
+    set longest 0.0
+    dict for {key length} $chains {
+      if {[lindex $key 0] eq $clock} {
+        incr runs
+        incr chain_cells $length
+        set longest [expr {max($longest, [dict get $chain_slow $key])}]
+      }
+    }
+    set root_chain($clock) [list $runs $chain_cells $longest]
+  }
+
+  # record of this build, for a later build to compare with
+  set record [open $work/record.txt w]
+  set label [expr {[info exists ::env(POWER_GROUPS_LABEL)] ? $::env(POWER_GROUPS_LABEL) : "this build"}]
+  puts $record "generated by scripts/power_groups.sh (summary of scripts/power_groups.tcl) from $label"
+  dict for {kind text} $definitions {
+    puts $record "definition $kind $text"
+  }
+  foreach {letter key title} $rows {
+    puts $record [format "group %s %d %.6f %.6f" $key {*}[dict get $this $key]]
+  }
+  puts $record [format "sram %d %.6f %.6f" {*}$sram]
+  puts $record [format "total groups %.6f %.6f" [dict get $sums full] [dict get $sums idle]]
+  puts $record [format "total opensta %.6f %.6f" $opensta_mw(full) $opensta_mw(idle)]
+  puts $record [format "total check %.3f %.3f" $check(full) $check(idle)]
+  foreach clock $clocks {
+    puts $record [format "root_chain %s %d %d %.4f" $clock {*}$root_chain($clock)]
+    puts $record "always_on $clock [dict get $always_on $clock]"
+  }
+  close $record
+
+  # the record of the earlier release, which must be read in full
+  set baseline_file $::env(POWER_GROUPS_BASELINE)
+  set baseline [dict create]
+  set baseline_error ""
+  if {![file exists $baseline_file]} {
+    set baseline_error "missing record $baseline_file"
+  } else {
+    set lines [read_results $baseline_file]
+    if {![regexp {^generated by .* from (.+)$} [lindex $lines 0] -> baseline_label]} {
+      set baseline_error "$baseline_file: first line '[lindex $lines 0]' does not say what generated it"
+    }
+    foreach line [lrange $lines 1 end] {
+      if {[regexp "^group (\\w+) (\\d+) ($number) ($number)$" $line -> key count full idle] && $key in $known} {
+        dict set baseline group $key [list $count $full $idle]
+      } elseif {[regexp "^sram (\\d+) ($number) ($number)$" $line -> count full idle]} {
+        dict set baseline sram [list $count $full $idle]
+      } elseif {[regexp "^total (groups|opensta|check) ($number) ($number)$" $line -> kind full idle]} {
+        dict set baseline total $kind [list $full $idle]
+      } elseif {[regexp "^root_chain (\\w+) (\\d+) (\\d+) ($number)$" $line -> clock runs cells delay] && $clock in $clocks} {
+        dict set baseline root_chain $clock [list $runs $cells $delay]
+      } elseif {[regexp {^always_on (\w+) (\d+) (\d+)$} $line -> clock buffers large] && $clock in $clocks} {
+        dict set baseline always_on $clock [list $buffers $large]
+      } elseif {[regexp {^definition \w+ .+$} $line]} {
+      } elseif {$baseline_error eq ""} {
+        set baseline_error "$baseline_file: unread line '$line'"
+      }
+    }
+    foreach entry [concat [lmap {letter key title} $rows {list group $key}] {sram {total groups} {total check}} \
+        [lmap clock $clocks {list root_chain $clock}] [lmap clock $clocks {list always_on $clock}]] {
+      if {$baseline_error eq "" && ![dict exists $baseline {*}$entry]} {
+        set baseline_error "$baseline_file: no line for $entry"
+      }
+    }
+  }
+  if {$baseline_error ne ""} {
+    set baseline_label "no record"
+  }
+
+  # both builds side by side
+  proc columns {figures} {
+    if {![llength $figures]} {
+      return [format "%6s %9s %9s" - - -]
+    }
+    return [format "%6d %9.4f %9.4f" {*}$figures]
+  }
+  proc totals {figures} {
+    if {![llength $figures]} {
+      return [format "%6s %9s %9s" "" - -]
+    }
+    return [format "%6s %9.4f %9.4f" "" {*}$figures]
+  }
+  proc baseline_entry {args} {
+    global baseline
+    return [expr {[dict exists $baseline {*}$args] ? [dict get $baseline {*}$args] : {}}]
+  }
+  puts "left columns: $baseline_label"
+  puts "right columns: $label"
+  puts [format "%-2s %-48s  %6s %9s %9s  %6s %9s %9s %7s" "" group cells "full mW" "idle mW" cells "full mW" "idle mW" "share"]
+  foreach {letter key title} $rows {
+    set figures [dict get $this $key]
+    set share [expr {100.0 * [lindex $figures 2] / $opensta_mw(idle)}]
+    puts [format "%-2s %-48s  %s  %s %6.2f%%" $letter $title [columns [baseline_entry group $key]] [columns $figures] $share]
+  }
+  puts [format "%-2s %-48s  %s  %s" "" "sum of the groups" [totals [baseline_entry total groups]] \
+    [totals [list [dict get $sums full] [dict get $sums idle]]]]
+  puts [format "%-2s %-48s  %s  %s" "" "OpenSTA, sequential + combinational + clock" [totals [baseline_entry total opensta]] \
+    [totals [list $opensta_mw(full) $opensta_mw(idle)]]]
+  puts [format "%-2s %-48s  %s  %s" "" "idle power check, standard cells" [totals [baseline_entry total check]] \
+    [totals [list $check(full) $check(idle)]]]
+  puts [format "%-2s %-48s  %s  %s" "" "SRAM macros, apart" [columns [baseline_entry sram]] [columns $sram]]
   foreach window {full idle} {
     lassign [dict get $propagated $window] sequential combinational clock
     puts [format "%s: with propagated clock slews %.4f mW, clock network %.4f mW (not the check's basis)" \
@@ -121,18 +261,27 @@ if {$corner eq "summary"} {
   }
   puts [format "ratio of idle to full load %.4f" [expr {[dict get $sums idle] / [dict get $sums full]}]]
   puts ""
-  puts [join $structure \n]
-  foreach line $timing {
-    if {![string match "*_cells*" $line] && ![string match "chain_ends*" $line]} {
-      puts $line
+  foreach clock $clocks {
+    lassign [dict get $always_on $clock] buffers large
+    puts [chain_line $clock {*}$root_chain($clock)]
+    puts "$clock always-on sg13g2_buf_16: $large of $buffers always-on buffers"
+  }
+  if {$baseline_error eq ""} {
+    foreach clock $clocks {
+      lassign [dict get $baseline always_on $clock] buffers large
+      puts "$baseline_label: [chain_line $clock {*}[dict get $baseline root_chain $clock]]"
+      puts "$baseline_label: $clock always-on sg13g2_buf_16: $large of $buffers always-on buffers"
     }
   }
+  puts ""
+  puts [join $structure \n]
+  puts [join $timing \n]
   puts ""
 
   foreach window {full idle} {
     set sum [dict get $sums $window]
-    if {abs($sum - $cells($window)) > $tolerance * $cells($window)} {
-      puts [format "%s: groups add up to %.6f mW, OpenSTA's total is %.6f mW" $window $sum $cells($window)]
+    if {abs($sum - $opensta_mw($window)) > $tolerance * $opensta_mw($window)} {
+      puts [format "%s: groups add up to %.6f mW, OpenSTA's total is %.6f mW" $window $sum $opensta_mw($window)]
       set failed 1
     }
     if {abs($sum - $check($window)) > $check_tolerance_mw} {
@@ -140,11 +289,15 @@ if {$corner eq "summary"} {
       set failed 1
     }
   }
+  if {$baseline_error ne ""} {
+    puts $baseline_error
+    set failed 1
+  }
   if {$failed} {
     puts "power groups: FAIL"
     exit 1
   }
-  puts "power groups: PASS, groups add up to the totals within [expr {$tolerance * 100}]% of OpenSTA's and $check_tolerance_mw mW of the check's"
+  puts "power groups: PASS, groups add up to the totals within [expr {$tolerance * 100}]% of OpenSTA's and $check_tolerance_mw mW of the check's, beside $baseline_label"
   exit 0
 }
 
@@ -218,13 +371,17 @@ proc is_gate {inst} {
   return [expr {[$inst findITerm GCLK] ne "NULL"}]
 }
 
-# The balancing chain of a tree is the run of single-load buffers from its
-# root net up to the first buffer that fans out. A run that ends at a gate or
-# a sink is the whole branch to it, not a chain.
+# The root chain of a tree is the run of single-load buffers from the port
+# up to the first buffer that fans out. A run that ends at a gate or a sink
+# is the whole branch to it, not a chain, and so is a run of the flow's own
+# spine repeaters (clk_spine_*, ctl_clk_spine_*), which are trunk.
 proc chain_from {iterm} {
   set run {}
   set inst [$iterm getInst]
   while {[is_buffer $inst]} {
+    if {[regexp {^(ctl_)?clk_spine_} [$inst getName]]} {
+      return {}
+    }
     set loads [loads_of [output_net $inst]]
     if {[llength $loads] != 1} {
       return $run
@@ -235,12 +392,51 @@ proc chain_from {iterm} {
   return {}
 }
 
-# Every cell on a clock net gets a group, and every sink is kept by kind.
-# Part is regs below a chain, ahead between the root and the gates, or gated.
-# The tree builder names its latency buffers delaybuf_*, and those ahead of
-# the gates get a group of their own.
-proc classify {net clock part} {
-  global group sinks dummies
+# kinds of sink below an always-on buffer, through buffers only: gate for a
+# clock gate, flop for an ungated flip-flop or SRAM clock pin
+proc cone {inst} {
+  global cones
+  set name [$inst getName]
+  if {[info exists cones($name)]} {
+    return $cones($name)
+  }
+  set kinds {}
+  foreach iterm [loads_of [output_net $inst]] {
+    set load [$iterm getInst]
+    if {[is_gate $load]} {
+      lappend kinds gate
+    } elseif {[is_buffer $load]} {
+      lappend kinds {*}[cone $load]
+    } elseif {[[$load getMaster] isBlock] || [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend kinds flop
+    }
+  }
+  set cones($name) [lsort -unique $kinds]
+  return $cones($name)
+}
+
+proc always_on_group {inst clock driver} {
+  set kinds [cone $inst]
+  if {[string match delaybuf_* [$inst getName]]} {
+    return delay_$clock
+  } elseif {"gate" in $kinds && "flop" in $kinds} {
+    return trunk_$clock
+  } elseif {"gate" in $kinds} {
+    return branch_$clock
+  } elseif {"flop" in $kinds} {
+    return regs_$clock
+  }
+  return $driver
+}
+
+# Every cell on a clock net gets a group by what it drives, and every sink
+# is kept by kind. An always-on buffer outside the chain is trunk when its
+# cone holds both gates and ungated flip-flops, regs when it holds only
+# flip-flops and branch when it holds only gates. The tree builder's delay
+# buffers (delaybuf_*) on always-on nets get a group of their own. A dummy
+# load, with no load of its own, goes with the buffer or gate that drives it.
+proc classify {net clock gate driver} {
+  global group sinks dummies visited
   foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
     set name [$inst getName]
@@ -248,34 +444,28 @@ proc classify {net clock part} {
     if {[is_gate $inst]} {
       set group($name) gate_$clock
       dict lappend sinks gate_$clock $pin
-      classify [output_net $inst] $clock gated
+      classify [output_net $inst] $clock $name gated_$clock
     } elseif {[is_buffer $inst]} {
-      if {[info exists group($name)]} {
+      if {[info exists visited($name)]} {
         continue
       }
+      set visited($name) 1
+      # chain cells have their group already
+      if {![info exists group($name)]} {
+        set group($name) [expr {$gate ne "" ? "gated_$clock" : [always_on_group $inst $clock $driver]}]
+      }
       if {![llength [loads_of [output_net $inst]]]} {
-        dict incr dummies tree_${clock}_$part
+        dict incr dummies $group($name)
       }
-      if {[string match delaybuf_* $name]} {
-        if {$part ne "ahead"} {
-          error "delay buffer $name in the $part part of the $clock tree"
-        }
-        set group($name) delay_$clock
-      } else {
-        set group($name) tree_${clock}_$part
-      }
-      classify [output_net $inst] $clock $part
+      classify [output_net $inst] $clock $gate $group($name)
     } elseif {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
       set group($name) diode_$clock
     } elseif {[[$inst getMaster] isBlock]} {
       dict lappend sinks sram_$clock $pin
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
-      set kind [expr {$part eq "gated" ? "gated" : "ungated"}]
+      set kind [expr {$gate eq "" ? "ungated" : "gated"}]
       set group($name) flop_${clock}_$kind
       dict lappend sinks flop_${clock}_$kind $pin
-      if {$part eq "ahead"} {
-        error "flip-flop $name hangs on the $clock tree ahead of the gates"
-      }
     } else {
       error "unexpected load $pin on clock net [$net getName]"
     }
@@ -285,61 +475,65 @@ proc classify {net clock part} {
 set sinks [dict create]
 set dummies [dict create]
 set chains [dict create]
-foreach clock {clk ctl_clk} {
+foreach clock $clocks {
   set root [[$block findBTerm $clock] getNet]
+  set index 0
   foreach iterm [loads_of $root] {
     set chain [chain_from $iterm]
     if {![llength $chain]} {
       continue
     }
-    if {[dict exists $chains $clock]} {
-      error "$clock has more than one chain at its root"
-    }
-    dict set chains $clock $chain
+    dict set chains "$clock $index" $chain
     foreach inst $chain {
       set group([$inst getName]) chain_$clock
     }
-    classify [output_net [lindex $chain end]] $clock regs
+    incr index
   }
-  if {![dict exists $chains $clock]} {
-    error "$clock has no balancing chain at its root"
-  }
-  classify $root $clock ahead
-}
-foreach inst [$block getInsts] {
-  if {[string match delaybuf_* [$inst getName]] && ![info exists group([$inst getName])]} {
-    error "delay buffer [$inst getName] is on no clock tree"
-  }
+  classify $root $clock "" trunk_$clock
 }
 
-# a gated tree has a chain only where a run of single-load buffers leads from its gate
-set gated_chains 0
-foreach clock {clk ctl_clk} {
-  foreach pin [dict get $sinks gate_$clock] {
-    set gate [$block findInst [file dirname $pin]]
-    foreach iterm [loads_of [output_net $gate]] {
-      incr gated_chains [llength [chain_from $iterm]]
+# delay buffers and sg13g2_buf_16 on the always-on part of each tree
+set always_on_groups {chain trunk regs branch delay}
+foreach clock $clocks {
+  set buffers($clock) 0
+  set large($clock) 0
+  set delay_buffers($clock) 0
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists group($name)]} {
+    if {[string match delaybuf_* $name]} {
+      error "delay buffer $name is on no clock tree"
     }
+    continue
+  }
+  if {![regexp {^([a-z]+)_(clk|ctl_clk)$} $group($name) -> kind clock]} {
+    continue
+  }
+  incr delay_buffers($clock) [string match delaybuf_* $name]
+  if {$kind in $always_on_groups} {
+    incr buffers($clock)
+    incr large($clock) [expr {[[$inst getMaster] getName] eq "sg13g2_buf_16"}]
   }
 }
-puts $results "gated_chain_cells $gated_chains"
+foreach clock $clocks {
+  puts $results "always_on $clock $buffers($clock) $large($clock)"
+  puts $results "delay_cells $clock $delay_buffers($clock)"
+}
 dict for {key count} $dummies {
   puts $results "dummy_cells $key $count"
 }
 
-# chain cells by master, and how many of them the tree builder named as delay buffers
-dict for {clock chain} $chains {
+# chain cells by master
+dict for {key chain} $chains {
   set masters [dict create]
-  set delay_buffers 0
   foreach inst $chain {
     dict incr masters [[$inst getMaster] getName]
-    incr delay_buffers [string match delaybuf_* [$inst getName]]
   }
+  puts $results "chain $key [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
   dict for {master count} $masters {
-    puts $results "chain_cells $clock $master $count"
+    puts $results "chain_master $key $master $count"
   }
-  puts $results "delay_cells $clock $delay_buffers"
-  puts $results "chain_ends $clock [[lindex $chain 0] getName] [[lindex $chain end] getName]"
 }
 
 proc sta_pin {name} {
@@ -465,15 +659,44 @@ if {$corner eq "typical"} {
   set side [expr {$corner eq "slow" ? "max" : "min"}]
 
   # chain delay, from the first buffer's input to the input of the buffer it feeds
-  dict for {clock chain} $chains {
+  set chain_delay [dict create]
+  dict for {key chain} $chains {
     set first [sta_pin [[lindex $chain 0] getName]/A]
     set next [[lindex [loads_of [output_net [lindex $chain end]]] 0] getInst]
     set last [sta_pin [$next getName]/A]
     foreach edge {max min} {
       set delay [expr {[get_property $last arrival_${edge}_rise] - [get_property $first arrival_${edge}_rise]}]
-      dict set chain_delay $clock $edge $delay
-      puts $results [format "chain_delay %s %s %s %.4f" $corner $clock $edge $delay]
+      dict set chain_delay $key $edge $delay
+      puts $results [format "chain_delay %s %s %s %.4f" $corner $key $edge $delay]
     }
+  }
+
+  # sinks below each chain, through buffers and gates
+  proc sink_pins {net} {
+    set pins {}
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[is_gate $inst]} {
+        lappend pins [$inst getName]/CLK {*}[sink_pins [output_net $inst]]
+      } elseif {[is_buffer $inst]} {
+        lappend pins {*}[sink_pins [output_net $inst]]
+      } else {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    return $pins
+  }
+  set behind [dict create]
+  dict for {key chain} $chains {
+    foreach pin [sink_pins [output_net [lindex $chain end]]] {
+      set below($pin) 1
+    }
+    dict for {kind pins} $sinks {
+      if {[llength $pins] && [llength [lmap pin $pins {expr {[info exists below($pin)] ? [continue] : $pin}}]] == 0} {
+        dict set behind $kind $key
+      }
+    }
+    array unset below
   }
 
   # port budgets refer to the register that the constraints picked for each clock
@@ -490,7 +713,6 @@ if {$corner eq "typical"} {
     puts $results [format "insertion %s %s %d %.4f %.4f %.4f" $corner $kind [llength $times] [lindex $times 0] $mean [lindex $times end]]
   }
   set plain {"\\" ""}
-  set behind [dict create flop_clk_ungated clk flop_ctl_clk_ungated ctl_clk]
   dict for {clock pin} $references {
     set kind ""
     dict for {name pins} $sinks {
@@ -551,12 +773,16 @@ if {$corner eq "typical"} {
       if {[info exists ports($kind)]} {
         lappend ends $option $ports($kind)
         lappend moved port_[dict get $port_clock $kind]
-      } else {
+      } elseif {[dict exists $sinks $kind]} {
         lappend ends $option [instances $kind]
         lappend moved $kind
       }
     }
-    set path_ends [sta::find_timing_paths {*}$ends -path_delay $side -group_path_count 1 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {[llength $ends] == 4} {
+      set path_ends [sta::find_timing_paths {*}$ends -path_delay $side -group_path_count 1 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    } else {
+      set path_ends {}
+    }
     if {![llength $path_ends]} {
       puts $results "slack $corner $from $to none"
       continue
