@@ -56,12 +56,15 @@ ci:
 # every stage to GDS and the views, the sign-off command, then the project's own
 # checks on the final database and netlist. The stage checksums are written for
 # the run record; a release compares a second build with them (check-checksums).
-RELEASE_CHECKS := check-scan-final scan-shift xcheck-final idle-power-final idle-power-goal-fault check-views check-views-fault \
-  compare-outline compare-outline-fault check-spares check-spares-fault clock-insertion \
+# Steps joined by + run side by side: the sign-off command beside the checks
+# that need only the final netlist and database, then the checks that read the
+# idle power check's traces.
+RELEASE_CHECKS := signoff-run+check-scan-final+scan-shift+xcheck-final+idle-power-final+check-spares+compare-outline+clock-insertion \
+  idle-power-goal-fault+check-views+check-views-fault+compare-outline-fault+check-spares-fault+named-paths \
   compare-views edge-drop checksums check-checksums-fault
 
 signoff: final views
-	scripts/run_checks.sh signoff-run $(RELEASE_CHECKS)
+	scripts/run_checks.sh $(RELEASE_CHECKS)
 
 # RELEASE=1 applies the release bars
 signoff-run:

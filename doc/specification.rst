@@ -491,7 +491,12 @@ The outline was derived from the netlist of the trial placement run:
      - 2814.72 x 1874.88 um (5.277 mm2), aspect 1.501
 
 The macros take 41.6% of the core area and the standard cells 10.4%. The outline
-is the same for the frozen RTL. Its limits are a die area of at most
+is the same for the frozen RTL. From release 2.0 on, the flow takes the die size
+from its settings instead of deriving it from the netlist, so that the chip sees
+the same block. The sources with ECO 1's function would otherwise give a die
+0.48 um wider (synthesized cells 528,444 um2) and move CODE and the control pins
+with it. Their starting utilization in that outline is 52.05%, counted as above,
+and the spare cells (8,524 um2) are reported apart from it. Its limits are a die area of at most
 5,278,000 um2 and an aspect (width over height) of 1.45 to 1.55.
 
 Macros and channels

@@ -180,3 +180,15 @@ idle-power-goal-fault:
 	  IDLE_POWER_WORK=$(GOAL_FAULT_WORK)/work scripts/idle_power.sh >$(GOAL_FAULT_WORK)/idle_power.log
 	grep -q "^idle goal: FAIL" $(GOAL_FAULT_WORK)/idle_power.log
 	grep -qx "idle power: FAIL" $(GOAL_FAULT_WORK)/idle_power.log
+
+.PHONY: named-paths
+
+# the paths that depend on the clock tree's shape, by mode and corner
+named-paths:
+	for run in func:slow func:fast shift:slow shift:fast; do \
+	  PATHS_MODE=$${run%:*} PATHS_CORNER=$${run#*:} PATHS_DATABASE=$(BACKEND_BUILD)/6_final.odb \
+	    PATHS_PARASITICS=$(BACKEND_BUILD)/6_final \
+	    $(call FLOW_OPENROAD,scripts/named_paths.tcl,named_paths_$${run%:*}_$${run#*:}) \
+	    >$(BACKEND_BUILD)/reports/named_paths_$${run%:*}_$${run#*:}.rpt || exit 1; \
+	  grep -q "^named paths: done" $(BACKEND_BUILD)/reports/named_paths_$${run%:*}_$${run#*:}.rpt || exit 1; \
+	done
