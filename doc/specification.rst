@@ -642,9 +642,13 @@ OR-AND-invert gate whose A2 stays on it act as two-input NAND gates, so a group
 offers up to three of them. The 16 inputs of a group need two tie cells at the
 kit's fanout limit of 8. A group is 14.88 um wide and two rows high.
 
-The groups hold no flip-flops, so a metal-only change cannot add a register.
-A spare flip-flop with its clock tied would be an unclocked register, which the
-scan stage and the timing checks refuse.
+The groups of release 2.0 hold no flip-flops, so a metal-only change of release
+2.0 cannot add a register. A spare flip-flop with its clock tied would be an
+unclocked register, which the scan stage and the timing checks refuse. Scan
+flip-flops with a tied D, on a gated tree and on a chain, passed scan stitching
+and the sign-off command's constrained, equivalence, structure and clocks checks
+in a trial (run record Spare flip-flop trial), which ended after release 2.0's
+flow was fixed, so a later base can hold them.
 
 Groups are named ``spare_gNNN``, numbered from the south-west corner row by row
 to the east and north. A cell is named ``spare_GROUP_TYPE_INDEX``, where TYPE is
