@@ -119,3 +119,21 @@ corner. Before the clock tree the clocks are ideal and hold is not yet repaired.
      - not routed
      - not routed
      - 54% placed
+   * - `first runs of the release 2.0 clock tree <clock_tree_trial.rst>`_
+     - a6a7198 flow on a placement without spare cells
+     - clock tree, five runs
+     - +1.370 (estimated parasitics)
+     - 0
+     - +0.100
+     - not routed
+     - not routed
+     - 471 hold buffers
+   * - `spare flip-flop trial <spare_flop_trial.rst>`_
+     - a6a7198 working tree, 81 spare scan flip-flops added to the placed database
+     - routed, sign-off of structure, equiv, constrained and clocks
+     - -0.049 (before routed repair, a crossing path)
+     - not read
+     - +0.100 (after the tree)
+     - not read
+     - 0 (router)
+     - 81 flip-flops and 162 tie cells added

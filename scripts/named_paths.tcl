@@ -30,7 +30,7 @@ section "worst hold" -path_delay min -group_path_count 3
 if {$mode eq "func"} {
   section "setup into u_bridge.acc_saturated" -to [get_pins {u_bridge.acc_saturated*/D}] -path_delay max
   section "hold into the butterfly port valid flip-flops" \
-    -to [get_pins {u_unit0.port_valid_* u_unit1.port_valid_*} -filter "direction == input"] -path_delay min \
+    -to [get_pins {u_unit0.port_valid_*/D u_unit1.port_valid_*/D}] -path_delay min \
     -group_path_count 4 -endpoint_path_count 1
   section "hold at reg_ack" -to [get_ports reg_ack] -path_delay min
   section "clock gate enables, setup" -to [get_pins -of_objects [get_cells -hierarchical *_gate.u_cell] -filter "name == GATE"] \
@@ -42,8 +42,13 @@ if {$mode eq "func"} {
   section "reset recovery from the core reset synchronizer" -from [get_cells {u_core_reset.*}] -path_delay max \
     -group_path_count 5 -endpoint_path_count 1
 } else {
-  section "shift hold from ungated into gated flip-flops" \
-    -from [get_cells {u_bridge.* u_sequencer.* u_core_reset.*} -filter "is_sequential"] -path_delay min \
+  set ungated {}
+  foreach cell [all_registers -cells] {
+    if {[regexp {^u_(bridge|sequencer|core_reset)\.} [get_full_name $cell]]} {
+      lappend ungated $cell
+    }
+  }
+  section "shift hold from the ungated flip-flops of clk" -from $ungated -path_delay min \
     -group_path_count 5 -endpoint_path_count 1
 }
 puts "named paths: done"
