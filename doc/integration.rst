@@ -15,6 +15,88 @@ All other checks of the command, and the project's own checks of the views,
 scan, four-state behaviour, idle power and drop, passed. The same item is open
 for release 1.2 (section Release 1.2), with the same figure.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base build of the sources that carry ECO 1's function,
+from synthesis to GDS, with spare cells for metal-only changes and clock trees
+that cost less while the engine idles. The function, the ports, the constraints
+and the budgets are those of release 1.2. It is built by ``make signoff
+RELEASE=1`` in a checkout of its commit, and its views have the names below.
+Its figures come from its release run (run record of release 2.0).
+
+.. list-table:: What changed for the chip
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+   * - outline, pins, supply pins, macro places
+     - unchanged: the LEF's size and every pin's layer and shapes equal release
+       1.2's record, and so do the die, the block pins and the eight macro places
+       of the database (``make compare-outline`` and
+       ``compare-outline-placed``)
+   * - starting utilization
+     - 52.05% (synthesized cells, 528,444 um2, and macros over the core), as
+       release 1.1 counts it; the 810 spare cells (8,524 um2) come on top
+   * - spare cells
+     - 81 groups of 8 gates and 2 tie cells on a grid of at most 210 um, every
+       placed logic cell within 150 um of a group; listed in
+       ``tamegan_acq_spares.txt`` (name, cell, lower-left x and y in um,
+       orientation), inputs tied low, outputs open, FIXED and dont_touch; no
+       flip-flops, so a metal-only change cannot add a register
+   * - clock trees
+     - a spine of ``sg13g2_buf_8`` from each clock pin to regional taps, the
+       clock gates at the taps, and no root chain of ``sg13g2_buf_16``;
+       insertion in the table below
+   * - timing models
+     - the same pins and arcs. The constraint arcs of the ``clk`` inputs and
+       the clock-to-output arcs of ``scan_out`` moved with the earlier tree (see
+       below); the area is the die area, 5,277,262.2 um2
+   * - scan chains
+     - 7 chains on ``clk`` and one on ``ctl_clk``, now with the seven flip-flops
+       that ECO 1 added; the order is in ``tamegan_acq_scan_chains.txt``
+   * - power
+     - @@POWER@@
+
+Clock insertion at each clock pin, late rising arrival at the register and SRAM
+clock pins with the constraints' 5% derate and driving cell, on the final
+database with extracted parasitics (``make clock-insertion`` in the release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Slow, earliest to latest
+     - Fast, earliest to latest
+   * - ``clk``
+     - 4,100 flip-flops
+     - 1.401 to 2.509 ns (skew 1.108)
+     - 0.589 to 1.071 ns (skew 0.482)
+   * - ``clk``
+     - 12 SRAM clock pins
+     - 1.050 to 1.844 ns
+     - 0.428 to 0.785 ns
+   * - ``ctl_clk``
+     - 655 flip-flops
+     - 1.179 to 1.601 ns (skew 0.422)
+     - 0.493 to 0.669 ns (skew 0.177)
+
+The 166 ungated ``clk`` flip-flops come first (1.401 to 1.667 ns at slow) and
+the flip-flops behind ``u_unit0_gate`` last (2.242 to 2.509 ns). In release 1.2
+the root chain delayed the ungated flip-flops to the far units, so its tree was
+later and narrower. The skew inside the block is timed with the rest of the
+paths, and the timing models hold the insertion in their arcs.
+
+The models keep release 1.2's pins and arcs. The largest changes at slow are on
+the inputs captured in ``clk``: the setup time of ``smp_data`` rose by up to
+1.67 ns (to at most 0.19 ns) and its hold time fell by the same amount, the setup
+times of ``rst_n``, ``ctl_rst_n`` and ``scan_in`` rose by 1.34, 1.63 and up to
+1.44 ns, and ``smp_valid`` moved by 0.52 ns. The clock-to-output times of
+``scan_out`` fell by up to 0.78 ns. On ``ctl_clk`` the setup and hold times of
+``reg_addr`` and ``reg_wdata`` moved by up to 0.95 ns. At fast the same arcs
+moved by at most 0.74 ns. Every input keeps its budget of the specification.
+
 Release 1.2: ECO 1
 ------------------
 

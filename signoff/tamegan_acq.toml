@@ -37,8 +37,8 @@ sdc = ["flow/constraints/shift.sdc"]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.core_req", "u_bridge.core_ack", "u_bridge.core_ready", "u_bridge.capture_busy", "u_bridge.pass_busy", "u_bridge.done", "u_bridge.err_busy", "u_bridge.err_illegal", "u_bridge.snapshot_valid", "u_bridge.codes_valid"]
-reason = "the access request, its acknowledge and the status levels, each through a two-flop sync_cell"
+from = ["u_regs.core_req", "u_bridge.core_ack", "u_bridge.core_ready", "u_bridge.capture_busy", "u_bridge.pass_busy", "u_bridge.done", "u_bridge.err_busy", "u_bridge.err_illegal", "u_bridge.snapshot_valid", "u_bridge.codes_valid", "u_bridge.acc_saturated", "u_bridge.inverse_clipped"]
+reason = "the access request, its acknowledge and the status levels, the two sticky clipping bits among them, each through a two-flop sync_cell"
 
 [[crossing]]
 scheme = "reset"
