@@ -387,7 +387,10 @@ record Idle power by group, release 1.2).
        states that a metal-only change cannot add a register.
      - The scan stage and a sign-off run limited to logic and timing on a
        placed database with spares, before the power grid is fixed, and the own
-       spare check. Open: release 2.0 is not yet built.
+       spare check. Run record Spare flip-flop trial: 81 spare scan flip-flops
+       passed scan stitching (chains of 596 to 663) and structure, equiv,
+       constrained and clocks on a routed database; release 2.0 holds none, as
+       its flow was fixed first. Release run: check-spares 11 of 11.
    * - B2
      - Moving a flip-flop to the clock of the unit that it serves breaks
        function. ``ACC_SATURATED`` behind ``u_product_gate`` misses a W1C write
@@ -407,8 +410,10 @@ record Idle power by group, release 1.2).
        (register reads and writes while idle) of the locked testbench, the
        table of ungated flip-flops in the specification, and routed timing of
        the paths into ``u_bridge.acc_saturated``, into the port valid
-       flip-flops of the butterfly units and at ``reg_ack``. Open: release 2.0
-       is not yet built.
+       flip-flops of the butterfly units and at ``reg_ack``. Release run of
+       release 2.0: setup into ``u_bridge.acc_saturated`` +0.58 ns at slow (the
+       worst setup), hold into ``u_unit1.port_valid_1`` +0.19 ns and at
+       ``reg_ack`` +0.10 ns at fast, no flip-flop moved under a gate.
    * - B3
      - The ``ctl_clk`` flip-flops of the register port would split across two
        depths. Without the root chain the ungated port flip-flops are clocked
@@ -419,8 +424,11 @@ record Idle power by group, release 1.2).
      - The register port's flip-flops on ``ctl_clk``, gated and ungated, are
        built to the same depth from one point.
      - The clocks check of the sign-off command, and the own insertion and skew
-       script at both corners after the clock tree. Open: release 2.0 is not yet
-       built.
+       script at both corners after the clock tree. Release run of release 2.0:
+       the local tree has a second stage; the ungated ``ctl_clk`` flip-flops are
+       reached at 1.179 to 1.212 ns and those behind ``u_file_gate`` at 1.415 to
+       1.601 ns at slow, and the clocks check puts the port registers within
+       0.341 ns of their mean (bar 0.75 ns, 3% of the period with macros).
    * - B4
      - The spare grid covered only the two logic channels. The clock pins are at
        x 1671 to 1690 um on the north edge, so the new gates, root buffers and
@@ -431,16 +439,19 @@ record Idle power by group, release 1.2).
      - Groups cover every row area outside the macro halos, and the own spare
        check measures the distance from every placed logic cell to its nearest
        group.
-     - The own spare check, seen failing once. Open: release 2.0 is not yet
-       built.
+     - The own spare check, seen failing once. Release run of release 2.0: the
+       farthest of 44,459 placed logic cells is 140.9 um from its group (bar
+       150 um), and check-spares-fault fails on a spare with a connected
+       output.
    * - B5
      - Spare names of the form spare_GROUP_TYPE repeat within a group that holds
        two cells of one type. The database refuses or renames them, and an ECO
        script cannot use a hand-off list with repeated names.
      - medium
      - Spares are named spare_GROUP_TYPE_INDEX.
-     - The own spare check (unique names) and the spare list view. Open: release
-       2.0 is not yet built.
+     - The own spare check (unique names) and the spare list view. Release run
+       of release 2.0: 810 spares and their tie nets, each name once, and 810
+       lines of ``tamegan_acq_spares.txt`` that match the database.
 
 The same round estimated, without timing, that the farthest gated sinks (unit
 0 and its banks, about 3 mm of wire from the ``clk`` pin) cannot come down to

@@ -13,7 +13,9 @@ one item, the mutant score of the testbench over all modules (24 of 30 caught
 against a bar of 26), which is listed with its reasons in ``signoff/pending``.
 All other checks of the command, and the project's own checks of the views,
 scan, four-state behaviour, idle power and drop, passed. The same item is open
-for release 1.2 (section Release 1.2), with the same figure.
+for release 1.2 (section Release 1.2), with the same figure. Release 2.0
+(section Release 2.0) fails the same item, and its idle standard-cell power
+misses the release's own goal.
 
 Release 2.0
 -----------
@@ -56,7 +58,10 @@ Its figures come from its release run (run record of release 2.0).
      - 7 chains on ``clk`` and one on ``ctl_clk``, now with the seven flip-flops
        that ECO 1 added; the order is in ``tamegan_acq_scan_chains.txt``
    * - power
-     - @@POWER@@
+     - standard cells 33.49 mW at full load and 1.800 mW idle at the typical
+       corner (release 1.2: 34.22 and 2.762 mW), ratio 5.4%; the SRAMs draw
+       13.46 mW at full load, apart. The release's idle goal of 1.4 mW is not met
+       (``signoff/pending``)
 
 Clock insertion at each clock pin, late rising arrival at the register and SRAM
 clock pins with the constraints' 5% derate and driving cell, on the final

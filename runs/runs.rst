@@ -137,3 +137,23 @@ corner. Before the clock tree the clocks are ideal and hold is not yet repaired.
      - not read
      - 0 (router)
      - 81 flip-flops and 162 tie cells added
+   * - `release 2.0 <release_2.0.rst>`_
+     - a6a7198 stages, e00aaf9 sign-off, clean checkout, empty build folder
+       (build R2), repeated by build S2
+     - sign-off with the release bars, all checks
+     - +0.576
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - die 5.277 mm2, 52.05% at the start, 810 spares
+   * - `local trees by position <local_tree_trial.rst>`_
+     - flow/cts.tcl of e00aaf9 with the change in the record, on build R2's
+       scan database
+     - clock tree, idle power estimate
+     - +0.766 (estimated parasitics)
+     - 0
+     - +0.100
+     - not routed
+     - not routed
+     - 47 local tree buffers instead of 93

@@ -5,21 +5,23 @@ and space receiver chip. After E1 acquisition has found a satellite, it captures
 to 65,536 complex 2-bit samples at 62 Msps and confirms the E5 signal by a parallel
 code-phase search over 512 lags (84.5 chips), one pass for each of up to eight
 Doppler bins, with 1,024-point transforms in two butterfly units and a 24-bit
-coherent accumulator. It is a flat block on IHP SG13G2 at 85 MHz, with 33,602
-logic cells in release 1.1's synthesis and eight SRAM macros.
+coherent accumulator. It is a flat block on IHP SG13G2 at 85 MHz, with 33,475
+logic cells in release 2.0's synthesis and eight SRAM macros.
 
-![routed layout](runs/eco1.png)
+![routed layout](runs/release_2.0.png)
 
-The picture is the final database of release 1.2 (run record `runs/eco1.rst`),
-with the 30 cells that ECO 1 added marked by squares: snapshot and code memories
-in the north row, the accumulator and one work bank of each butterfly unit in the
-middle row, the other work banks in the south row, and the logic in the two
-channels between them.
+The picture is the final database of release 2.0 (run record `runs/release_2.0.rst`),
+with the 81 spare cell groups marked by cyan squares and the clock spines, taps
+and local buffers by magenta ones: snapshot and code memories in the north row,
+the accumulator and one work bank of each butterfly unit in the middle row, the
+other work banks in the south row, and the logic in the two channels between
+them. The clock pins are on the north edge above the gap between SNAP1 and CODE.
 
 ## Releases
 
 | Release | Commit | What it is | Final checksums (SHA-256) | Rebuild |
 | --- | --- | --- | --- | --- |
+| 2.0 | e00aaf9 (flow of a6a7198) | a new base of the sources with ECO 1's function, from synthesis to GDS: 810 spare cells, clock trees built as spines to regional taps with no root chain, release 1.2's outline, pins and macro places | DEF `3fe88f678c2aa1c1a308fd61571634eeafbbbf51f0289ccdb36d7e97452f35bc`, database file `f1deff1c1105f2f8f7a91a47f72fce9d248c9ec0395a586376ad4120ec22bd8f`, GDS `f7bc0160e8ab052c0c8c1e5a24cc3d5536a81091cbc5d1a076b763e77fd2b632`; every stage in `runs/release_2.0_checksums.txt` | checkout of e00aaf9, `make signoff RELEASE=1` |
 | 1.2 | c690892 | ECO 1 on the release 1.1 database: `STATUS` bit 8 `ACC_SATURATED` (a write of the coherent accumulator was clipped to 24 bits) and bit 9 `INVERSE_CLIPPED` (the inverse transform clipped a value to 12 bits), 30 cells added, nothing moved | DEF `5c109ec80d04892e3ce1655c7bc55afe1248fad446ceadc93b58c0b92ab2149e`, database file `9b1b11c6a9c2615eb4b9fe1a7e7d24e51d22a44d1ef85aeba46a4849bd3c4e91`, GDS `8834117e059d4c5609766f96fd6846aced3f46432269b57ad27ff4f2a7164f45`; every stage in `runs/eco1_checksums.txt` | checkout of c690892, `make signoff RELEASE=1` (builds release 1.1, then the ECO) |
 | 1.1 | fe78216 | the base build: frozen RTL, scan, clock tree, routing and the routed repair stage | DEF `a14c14c000e82ffd71b6feaccb7649fbb99408156a3562d9f53dcce3bb1a5d34`, database file `74997b6b48ffa80f1cdaf729ea1fead6731a63e597dca59d4d50857e963cf190`, GDS `a83d3d95e2f4d17f33486a4e555d759370eaae64209185b36d73ab37a159fb7a`; every stage in `runs/release_checksums.txt` | checkout of fe78216, `make signoff RELEASE=1` |
 
@@ -29,85 +31,81 @@ did not repeat: its scan stage removed tie cells in the order of their memory
 addresses, which changed the ids of later cells and with them the detailed
 routing.
 
-**Neither release is signed off.** Release 1.2's release run (run G,
-`runs/release_1.2.rst`) was `make signoff RELEASE=1` from a clean checkout with
-an empty build folder: the release 1.1 database in 2 hours, equal to its
-checksums at every stage, ECO 1 in 42 minutes, equal to the ECO's checksums at
-every stage, both sign-off configurations side by side in 44 minutes, and the 18
-project checks in 26 minutes, all passed. With the release bars the ECO
-configuration passed 30 checks and failed one, the mutant score over all
-modules (24 of 30 against a bar of 26), and the release 1.1 configuration passed
-29 and failed the same item. The first sign-off of the ECO configuration (run E
-in `runs/eco1.rst`) also passed [frozen] (no release cell moved or removed,
-pins, outline and clock tree kept) and the ECO's goals (30 cells added, at most
-60; 0 removed; 0 moved; 182 nets rerouted, at most 376). The integration notes
-(`doc/integration.rst`, section Release 1.2: ECO 1) give the new bits and what
-changed in the views.
+**No release is signed off.** Release 2.0's release run (`runs/release_2.0.rst`)
+was `make signoff RELEASE=1` on a clean checkout of a6a7198 with an empty build
+folder and an empty HOME, moved to e00aaf9 after the views, which changes no
+stage input: the database in 2 hours 48 minutes, then the sign-off command and
+the project's checks. The sign-off command with the release bars passed 29 checks and failed one, the mutant score over all modules (24 of 30 against a bar of 26): SIGNOFF FAIL. Of the 18 steps that `make signoff` runs after the views, 16 passed; the other two are that sign-off run and the idle power check, which passes its ratio bar and fails the release's idle goal (1.800 mW against 1.4 mW). Both are listed in `signoff/pending`. A second clean build of a6a7198 equals it at
+every stage but one: the database file of the repaired global route differs by
+24 bytes while its DEF, every later database and the GDS are equal. The
+integration notes (`doc/integration.rst`, section Release 2.0) give what changed
+for the chip.
 
-One step of the tools does not repeat byte for byte: antenna repair runs pin
-access on its new diodes in parallel, and their access points are numbered in an
-order that changes from run to run. The antenna stage's database file therefore
-differs between builds (653 bytes in builds B and C), while its DEF and every
-later database are equal. The checksums compare that stage by its DEF alone.
+Release 1.2's release run (run G, `runs/release_1.2.rst`) passed 30 checks of
+the ECO configuration with the release bars and failed the mutant score over all
+modules (24 of 30 against a bar of 26); release 1.1 failed the same item
+(`runs/release_1.1.rst`). The integration notes (section Release 1.2: ECO 1)
+give the clipping bits and what changed in its views.
+
+Two steps of the tools do not repeat byte for byte. In release 1.1, antenna
+repair numbered the access points of its new diodes in an order that changed
+from run to run, so the antenna stage's database file differed between builds
+(653 bytes) while its DEF and every later database were equal, and the
+checksums compare that stage by its DEF alone. In release 2.0 the repaired
+global route's database file differs in the same way; it is compared by both
+and listed as a difference.
 
 ## Current sources
 
-The sources at the head of `main` are ahead of release 1.2 and are not built as
-a release. They carry ECO 1's function in the RTL, model, test vectors,
-testbench, constraints and documents, so `make signoff` at the head builds a new
-base database of release 1.2's function from synthesis on, in which the clipping
-bits are placed, routed and stitched into the scan chains like the rest of the
-logic. No layout of these sources has been signed off, and no record of their
-stage checksums exists yet: `make signoff` writes them
-(`build/backend/reports/checksums.txt`) for the next release to record, and
-`make check-checksums CHECKSUM_RECORD=FILE` compares a build with such a record.
-ECO 1's own build (its patches, make rules, netlist patch and stage scripts, and
-the ECO configuration of the sign-off command) is in the history at c690892 and
-not at the head. The timing models written at the head state the die area as
-the block's area, where those of releases 1.1 and 1.2 state the tool's cell
-total (`doc/integration.rst`, section Release 1.2: ECO 1).
+The head of `main` is release 2.0's flow and sources with its records. Its
+open items are in `signoff/pending`:
 
-The landing checks pass on these sources. Their placed timing (setup +1.598 ns
-at the slow corner after placement) and scan chains are in
-`runs/merged_sources.rst`. Release 1.2's standard-cell power by clock-tree
-group, the starting figures for the next base, is in
-`runs/idle_power_groups.rst`: at idle the balancing chains at the two tree
-roots, the ungated register trees and the delay buffers ahead of the clock gates
-draw 1.755 mW of the 2.762 mW.
+- the idle goal: idle standard-cell power is 1.800 mW at the typical corner
+  against the release's goal of 1.4 mW and the aim of 1.6 mW (release 1.2: 2.762
+  mW), after one attempt. The ungated register trees that the tree builder
+  builds for the 236 scattered ungated flip-flops draw 0.92 mW of it
+  (`runs/release_2.0.rst`, section Power by clock-tree group), and the clock
+  pins of those flip-flops 0.74 mW. A trial of local trees built by position
+  (`runs/local_tree_trial.rst`) read 1.127 mW against 1.554 mW for release
+  2.0's tree under the same estimated parasitics, and is not yet built;
+- the mutant score over all modules, 24 of 30 against a bar of 26, as in
+  releases 1.1 and 1.2.
+
+A metal-only change of release 2.0 cannot add a register, since its spare groups
+hold no flip-flops. The trial in `runs/spare_flop_trial.rst` showed that spare
+scan flip-flops on gated trees pass the checks that the specification names, so
+a later base can hold them.
 
 ## Targets
 
-The table is release 1.2's, from its release run (run G,
-`runs/release_1.2.rst`), whose figures equal those of the first sign-off of the
-ECO configuration and the project's checks on the ECO database (run E,
-`runs/eco1.rst`). Where release 1.1's figure differs, it follows in brackets
-(release run, `runs/release_1.1.rst`). No figure here is of the current sources.
-Setup is at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V,
--40 C), with 5% OCV, the specification's uncertainty, propagated clocks and
-extracted parasitics, unless stated.
+The table is release 2.0's, from its release run (`runs/release_2.0.rst`),
+with release 1.2's figure in brackets where it differs (run G,
+`runs/release_1.2.rst`). Setup is at the slow corner (1.08 V, 125 C) and hold at
+the fast corner (1.32 V, -40 C), with 5% OCV, the specification's uncertainty,
+propagated clocks and extracted parasitics, unless stated.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 85 MHz, 11.764 ns | met, worst setup +0.445 ns, from the accumulator to the new `ACC_SATURATED` flip-flop (+1.328) | sign-off |
+| Core clock | 85 MHz, 11.764 ns | met, worst setup +0.576 ns, `u_product.first` to `u_bridge.acc_saturated` (+0.445) | sign-off |
 | Control clock | 40 MHz | met | sign-off |
-| Hold | met at every corner | met, worst +0.053 ns at the fast corner (+0.049) | sign-off |
-| Scan shift at 25 MHz, 8 chains | met | met; 7 clk chains of 585 or 586 flip-flops, 1 ctl_clk chain of 651, flush passes through all 8; the 7 flip-flops added by ECO 1 are on no chain | sign-off, scan checks |
-| Clock pin slew | at most 150 ps at the typical corner | 93.8 ps at `u_replica.load_pending` | sign-off |
-| Cycles per segment | at most 7,900 | 7,794 on the patched RTL and on the final netlist (`FIGURE segment_cycles`, workload run) | sign-off bench and idle power check |
-| Idle power | at most 15% of full load | 8.1% (2.762 mW against 34.223 mW, standard cells; 8.0%); SRAMs 13.46 mW at full load, reported apart | idle power check |
-| Static IR drop | 3% per rail, block and chip together | 0.10% VDD, 0.07% VSS fed over all TopMetal2 straps; 0.31% and 0.27% fed at the strap ends only, against the block's 0.5% | sign-off, edge drop check |
-| Standard cells | about 31,000 | 33,602 logic cells in release 1.1's synthesis (8% over) and 30 added by ECO 1; 44,633 placed cells at the end (44,601) | sign-off, ECO patch report |
-| Starting utilization | 52% | 52.05% | floorplan of release 1.1 |
-| Outline | rectangle near 1.5:1 | 2814.72 x 1874.88 um (5.277 mm2), 1.501:1, unchanged by the ECO | sign-off |
-| DRC, LVS, antennas | clean | clean (862 rules of the kit's deck in run E, 590 with the release bars in run G; 191,727 instances compared); density not checked and no metal fill; the SRAM interiors, which are the kit's, not checked | sign-off |
-| Line and branch coverage | 90% each | 99.9% and 99.5% of the patched RTL | sign-off |
+| Hold | met at every corner | met, worst +0.057 ns at the fast corner, into the CODE macro's data input (+0.053) | sign-off |
+| Scan shift at 25 MHz, 8 chains | met | met; 7 clk chains of 585 or 586 flip-flops and 1 ctl_clk chain of 655, ECO 1's flip-flops included; flush passes through all 8 | sign-off, scan checks |
+| Clock pin slew | at most 150 ps at the typical corner | 107.6 ps at `u_unit0.bank_a_write_point[23]` (93.8) | sign-off |
+| Port registers near the mean clock arrival | 0.5 ns on clk, 0.75 ns on ctl_clk | 0.104 and 0.341 ns at slow | sign-off |
+| Cycles per segment | at most 7,900 | 7,794 | sign-off bench |
+| Idle power | at most 15% of full load | 5.4% (1.800 mW against 33.492 mW, standard cells; 8.1%); SRAMs 13.46 mW at full load, reported apart | idle power check |
+| Idle goal of release 2.0 | at most 1.4 mW (aim 1.6 mW) | 1.800 mW, **missed** after one attempt (2.762) | idle power check |
+| Full-load goal of release 2.0 | at most 34.22 mW | 33.492 mW | idle power check |
+| Root chains of the clock trees | none of `sg13g2_buf_16` | none: "clk root chain: none", "ctl_clk root chain: none", 0 of 92 and 0 of 40 always-on buffers are `sg13g2_buf_16` (20 and 8 cells in a chain) | power groups |
+| Static IR drop | 3% per rail, block and chip together | 0.10% VDD, 0.08% VSS fed over all TopMetal2 straps (0.10%, 0.07%); 0.30% VDD and 0.27% VSS fed at the strap ends only (0.31%, 0.27%), against the block's 0.5% | sign-off, edge drop check |
+| Standard cells | about 31,000 | 33,475 logic cells in the synthesis (8% over); 45,545 placed cells at the end, 810 of them spares | sign-off |
+| Starting utilization | 52% | 52.05%, spare cells (8,524 um2) apart | floorplan |
+| Outline | rectangle near 1.5:1, release 1.2's | 2814.72 x 1874.88 um (5.277 mm2), 1.501:1; outline, pins and macro places equal release 1.2's | sign-off, outline check |
+| Spare cells | a group within about 150 um of every logic cell | 81 groups, farthest logic cell 140.9 um | spare check |
+| DRC, LVS, antennas | clean | clean (590 rules of the kit's deck; 192,045 instances compared); density not checked and no metal fill; the SRAM interiors, which are the kit's, not checked | sign-off |
+| Line and branch coverage | 90% each | 99.9% and 99.5% | sign-off |
 | Mutants caught | 85% of all, 70% of control | 80.0% (24 of 30), **missed**, and 75% (15 of 20) | sign-off |
-| Hand-off views | GDS, LEF, slow and fast Liberty, netlist, SDC of both modes, SPEF | built from the ECO database; read back with no warning; models within 2 ps of flat timing at the ports | view checks |
-
-The sign-off command's own count of logic cells for the ECO configuration,
-33,475, is of the synthesis of the patched RTL, which the equivalence check
-compares with the layout but which is not the netlist in it: the layout holds
-release 1.1's netlist and the 30 patch cells.
+| Hand-off views | GDS, LEF, slow and fast Liberty, netlist, SDC of both modes, SPEF, spare list | built from the release database; read back with no warning; models within 4 ps of flat timing at the ports | view checks |
 
 ## Layout of the repository
 
@@ -135,13 +133,17 @@ with numpy, and pytest, which `.ci/run` installs when it is missing.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the landing checks that CI runs: model tests, unit benches, the four-state check of the RTL, lock, design, bench, coverage and mutants, the flow through placement with its floorplan check, scan stitching with its check (and the check seen failing on mixed chains), and the early sign-off run |
+| `make test` | the landing checks that CI runs: model tests, unit benches, the four-state check of the RTL, lock, design, bench, coverage and mutants, the flow through placement with its floorplan check, scan stitching with its check (and the check seen failing on mixed chains), the spare check of the placed database, the early sign-off run, and the placed outline, pins and macros against release 1.2's (and the comparison seen failing) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make views` | scan stitching, clock tree, routing, the routed repair stage (`flow/eco.tcl`), fill, GDS and the hand-off views (LEF, Liberty, netlist, SDC of both modes, SPEF) |
-| `make signoff` | every stage to GDS and the views, the sign-off command (`RELEASE=1` applies the release bars), then the project's checks on the final database: scan chains, scan flush, four-state check and idle power ratio on the final netlist, the views read back (and a damaged copy seen failing), the timing models against flat timing, the drop with the grid fed at its strap ends, and the stage checksums, written for the run record (and a damaged copy seen failing in the comparison) |
+| `make signoff` | every stage to GDS and the views, the sign-off command (`RELEASE=1` applies the release bars) beside the project's checks on the final database: scan chains, scan flush, four-state check, idle power ratio and idle goal on the final netlist (and the goal seen failing), spare cells, outline and pins against release 1.2, clock insertion, the tree-dependent paths, the views read back (and damaged copies seen failing), the timing models against flat timing, the drop with the grid fed at its strap ends, and the stage checksums, written for the run record (and a damaged copy seen failing in the comparison) |
 | `make check-checksums CHECKSUM_RECORD=FILE` | compares the build's stage checksums with a record of an earlier build of the same sources |
-| `make power-groups` | standard-cell power of the final netlist by clock-tree group, in the idle and full-load windows of the idle power check, and what the balancing chain at each tree's root lines up (`runs/idle_power_groups.rst`); it expects such a chain, as release 1.2's trees have |
+| `make power-groups` | standard-cell power of the final netlist by clock-tree group, in the idle and full-load windows of the idle power check, beside release 1.2's record (`runs/idle_power_groups_1.2.txt`), and each tree's root chain if it has one |
+| `make clock-insertion` | clock insertion and skew of the final database by clock, tap and gate, at the slow and fast corners |
+| `make named-paths` | the paths that depend on the clock tree's shape, in each mode at each corner |
+| `make check-spares`, `check-spares-placed` | the spare cells of the final or placed database, and `check-spares-fault` on a copy with a connected spare output |
+| `make compare-outline`, `compare-outline-placed` | the views LEF, or the placed database, against release 1.2's outline, pins and macro places, each with a fault target |
 | `make unit` | the unit benches |
 
 `build/` holds every result and may be a link to a cache folder.
