@@ -642,6 +642,10 @@ OR-AND-invert gate whose A2 stays on it act as two-input NAND gates, so a group
 offers up to three of them. The 16 inputs of a group need two tie cells at the
 kit's fanout limit of 8. A group is 14.88 um wide and two rows high.
 
+The sign-off command's structure check finds nothing in the spares (the open
+outputs are left out of the netlist, and no tied input makes a constant output
+of the block), so its configuration has no allow entry for them.
+
 The groups of release 2.0 hold no flip-flops, so a metal-only change of release
 2.0 cannot add a register. A spare flip-flop with its clock tied would be an
 unclocked register, which the scan stage and the timing checks refuse. Scan
@@ -699,8 +703,9 @@ directions, so a change that takes a signal to a spare and back adds at most
 about 425 um of wire, 73 fF at the platform's 0.173 fF/um. A size-1 gate of the
 kit drives that with a transition of about 0.49 ns at the slow corner
 (``sg13g2_nand2_1``), a quarter of its 0.3 pF limit, and a size-2 spare drives
-it back with about 0.25 ns. In the first placement with spares the farthest of
-41,412 placed logic cells was 140.9 um from its nearest group.
+it back with about 0.25 ns. In release 2.0's release run the farthest of the
+44,459 placed logic cells is 140.9 um from its nearest group (run record of
+release 2.0).
 
 Spare list
 ^^^^^^^^^^
