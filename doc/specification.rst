@@ -1126,7 +1126,7 @@ of the ungated flip-flops of its region:
      - bridge, under the clock pins
      - ``u_bridge``, ``u_core_reset``
      - those whose loads lie nearer this tap (capture, wipe-off, replica,
-       record, SNAP0, SNAP1, CODE in the trial placement)
+       record, SNAP0, SNAP1, CODE in release 2.0)
    * - ``clk``
      - sequencer, above ACC and WB1A
      - ``u_sequencer``
@@ -1158,8 +1158,9 @@ trees are repaired at their data ends (hold buffers at the capture pin).
 
 The release's idle goal was set from an estimate by group made before the
 first run of the new tree. It uses release 1.2's groups (run record Idle power
-by group, release 1.2), the trial placement's taps and 0.2 fF/um of clock wire at
-1.20 V:
+by group, release 1.2), the taps of the placement on which the tree was first
+run (run record First runs of the release 2.0 clock tree) and 0.2 fF/um of clock
+wire at 1.20 V:
 
 .. list-table::
    :header-rows: 1
