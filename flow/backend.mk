@@ -2,7 +2,7 @@ BACKEND_BUILD ?= build/backend
 BACKEND_PLACED ?= $(FLOW_BUILD)/placed.odb
 BACKEND_FUNC_SDC ?= flow/constraints/func.sdc
 BACKEND_SHIFT_SDC ?= flow/constraints/shift.sdc
-BACKEND_THREADS := 4
+BACKEND_THREADS := 7
 
 export BACKEND_BUILD BACKEND_PLACED BACKEND_FUNC_SDC BACKEND_SHIFT_SDC
 

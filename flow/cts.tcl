@@ -50,9 +50,18 @@ set clock_spine_cell sg13g2_buf_8
 set clock_spine_step 400.0
 set clock_tap_fanout 8
 
-# The tree builder takes a net that one of its own buffer types drives as
-# built, so the local buffer is a cell outside its list.
-set clock_local_cell sg13g2_buf_2
+# Each tap's ungated flops hang on a local buffer and a tree of its own built
+# by position below it (local trees, after the tree builder), since the tree
+# builder gave these scattered flops H-trees of four levels, whose buffers
+# toggle while the engine idles (run record of release 2.0).
+set clock_local_cell sg13g2_buf_8
+# A local tree's leaf part is split again while it spans more than this, in
+# um of half-perimeter of its flops' box. Without the bound, a bridge leaf of
+# eight flops had a clock slew of 0.281 ns at the slow corner after the tree;
+# with 200 um the worst local leaf stays below the gated trees' worst (0.144 ns)
+# for 53 local buffers in place of 37 (trials in the run record of release 2.0's
+# local trees).
+set clock_local_span 200.0
 
 # The register port's flops on ctl_clk sit both behind the file gate and on
 # the local tree, and the clocks check holds port registers to a narrow spread
@@ -60,6 +69,7 @@ set clock_local_cell sg13g2_buf_2
 # and its trunk repeater.
 set clock_local_stages {clk 1 ctl_clk 2}
 set gated_nets {}
+set local_nets {}
 set gate_moves {}
 set tap_buffers [dict create]
 dict for {root regions} $clock_taps {
@@ -139,7 +149,7 @@ dict for {root regions} $clock_taps {
     for {set stage 1} {$stage < [dict get $clock_local_stages $root]} {incr stage} {
       set local [clock_buffer $root local_${region}_$stage [list [sta::find_pin $local/A]] [list $x $y] $clock_local_cell]
     }
-    lappend gated_nets ${root}net_local_$region
+    lappend local_nets ${root}net_local_$region
     set loads [list [$block findInst $local]]
     if {[dict exists $members $region]} {
       foreach gate [dict get $members $region] {
@@ -267,6 +277,81 @@ foreach {gate place} $gate_moves {
     set pins [list [sta::find_pin $repeater/A]]
   }
   puts [format "%s trunk %.0f um, %d repeaters" [$gated getName] [expr {$length / double($units)}] [llength $points]]
+}
+detailed_placement
+
+# local trees by position
+# The loads of each local net are cut along the longer side of their box
+# until each part holds at most the fanout limit and spans at most
+# clock_local_span; each part gets an sg13g2_buf_4 at its middle. The parts'
+# buffers are grouped the same way under sg13g2_buf_8 until the local buffer
+# drives at most the fanout limit. The tree builder is not run on these nets.
+proc span_of {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [center [$iterm getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] $xs $ys]
+}
+proc split_loads {loads limit span} {
+  lassign [span_of $loads] wide_x wide_y xs ys
+  set count [llength $loads]
+  set parts [expr {($count + $limit - 1) / $limit}]
+  if {$parts == 1} {
+    if {$count == 1 || $wide_x + $wide_y <= $span * $::units} {
+      return [list $loads]
+    }
+    set parts 2
+  }
+  set keyed {}
+  foreach iterm $loads x $xs y $ys {
+    lappend keyed [list [expr {$wide_x >= $wide_y ? $x : $y}] [$iterm getId] $iterm]
+  }
+  # by position, ties by pin id (lsort is stable)
+  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  # The cut gives each side a share of the loads in proportion to the parts
+  # that it takes, so the parts come out near the fanout limit.
+  set cut [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+  return [concat [split_loads [lrange $order 0 [expr {$cut - 1}]] $limit $span] \
+    [split_loads [lrange $order $cut end] $limit $span]]
+}
+proc middle_of {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [center [$iterm getBBox]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {double($sum_x) / [llength $iterms] / $::units}] [expr {double($sum_y) / [llength $iterms] / $::units}]]
+}
+foreach netname $local_nets {
+  set net [$block findNet $netname]
+  set level 0
+  set count 0
+  set loads [loads_of $net]
+  while {[llength $loads] > $clock_tap_fanout || ($level == 0 && [llength [split_loads $loads $clock_tap_fanout $clock_local_span]] > 1)} {
+    set next {}
+    set index 0
+    foreach group [split_loads $loads $clock_tap_fanout [expr {$level == 0 ? $clock_local_span : 1e9}]] {
+      set cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+      set name [string map {net_local_ _local_} $netname]_${level}_$index
+      set inst [$block findInst [get_full_name [insert_buffer -buffer_cell $cell -load_pins [sta_pins $group] \
+        -location [middle_of $group] -buffer_name $name -net_name ${name}_net]]]
+      $inst rename $name
+      [[$inst findITerm X] getNet] rename [string map {_local_ net_local_} $name]
+      lappend next [$inst findITerm A]
+      incr index
+      incr count
+    }
+    set loads $next
+    incr level
+  }
+  puts "$netname: local tree of $count buffers in $level levels"
 }
 detailed_placement
 
