@@ -1138,20 +1138,31 @@ of the ungated flip-flops of its region:
 
 A tap buffer drives at most eight loads, the gates of its region and one local
 buffer ahead of the region's ungated flip-flops, so a gated and an ungated
-flip-flop near one tap are each one cell and a tree below the tap. The tree
-builder builds only the local trees and the trees below the gates, and leaves
-the spines and taps as they are, so no branch is delayed to match another and no
-tree has a root chain of ``sg13g2_buf_16``. The gates are held at their taps
-while it runs. Each gate then drives one trunk, to the root of its tree or to a
-single-port SRAM's clock pin, with a repeater beside the gate and one every
-400 um. The trunks are gated, so they toggle only while their unit runs. The
-local buffers are ``sg13g2_buf_2``, a cell outside the tree builder's list,
-because it takes a net that one of its own buffer types drives as built.
+flip-flop near one tap are each one cell and a tree below the tap. No branch is
+delayed to match another and no tree has a root chain of ``sg13g2_buf_16``. The
+tree builder builds only the trees below the gates, and leaves the spines and
+taps as they are. The gates are held at their taps while it runs. Each gate
+then drives one trunk, to the root of its tree or to a single-port SRAM's clock
+pin, with a repeater beside the gate and one every 400 um. The trunks are gated,
+so they toggle only while their unit runs.
+
+The local trees of the ungated flip-flops are built by position, not by the tree
+builder, whose H-trees of up to four levels over these scattered flip-flops drew
+0.917 mW idle in release 2.0's first release run. The flip-flops of a local net
+are cut along the longer side of their box, each side taking a share in
+proportion to the parts of at most eight flip-flops that it needs, until every
+part holds at most eight and its box spans at most 200 um of half-perimeter.
+Each part gets an ``sg13g2_buf_4`` at its middle, and the parts' buffers are
+grouped the same way under ``sg13g2_buf_8`` until the local buffer, an
+``sg13g2_buf_8``, drives at most eight. The span bound keeps the leaves' clock
+slew under the gated trees' worst (run record Local trees by position).
 
 The register port of ``ctl_clk`` has port registers behind ``u_file_gate`` and on
 the local tree, and the clocks check holds port registers to 3% of the 25 ns
-period (0.75 ns) of their mean. Its local tree therefore has two stages, to
-match the gate and its trunk repeater. The far units of ``clk`` (unit 0 and its
+period (0.75 ns) of their mean. Its local buffer therefore has a second stage
+ahead of it, to match the gate and its trunk repeater. After the tree of the
+second attempt the ungated port flip-flops arrive 0.35 to 0.6 ns before the
+gated ones at the slow corner (estimated parasitics), inside that bound. The far units of ``clk`` (unit 0 and its
 banks) are reached later than the ungated flip-flops. That insertion is
 reported, not forced down, and the paths between the ungated and the gated
 trees are repaired at their data ends (hold buffers at the capture pin).

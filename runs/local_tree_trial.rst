@@ -150,3 +150,101 @@ The change to ``flow/cts.tcl`` of release 2.0:
     # A branch point that falls inside a macro's halo is legalized to the
     # halo's edge, and a register that the tree builder left on such a branch
     # net can sit 300 um and more from its driver. In the frozen-RTL run one such
+
+Second round: the span bound
+----------------------------
+
+The first trial's widest leaf reached 0.193 ns of clock slew at the slow corner.
+Three variants were run on this round's build of dfa7683 to the scan stage,
+whose scan database equals release 2.0's by checksum (database file
+``992f047a...``, as in ``runs/release_2.0_checksums.txt``): the clock tree stage
+of each, outside make, then the idle power check on its database with
+parasitics estimated from placement (``DATABASE=cts.odb scripts/idle_power.sh``,
+each simulating afresh), and the worst clock slew of the flip-flops on the local
+nets at the slow corner from a session of its own (slow Liberty, estimated
+parasitics, the functional constraints). Each cut of a part is along the longer
+side of its flops' box. "Halving" cuts at the middle of the count, as in the
+first trial; "by parts" gives each side a share of the flops in proportion to
+the parts of at most eight that it needs, so the leaves come out near eight.
+The span bound splits a leaf of at most eight flops again while its box's
+half-perimeter exceeds the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, after the tree, estimated parasitics
+     - Halving, span 150 um
+     - By parts, no bound
+     - By parts, span 200 um
+   * - local tree buffers (sequencer + bridge + port)
+     - 75 (30 + 27 + 18)
+     - 37 (15 + 11 + 11)
+     - 53 (17 + 23 + 13)
+   * - clock buffers that toggle while idle
+     - 89
+     - 63
+     - 67
+   * - idle standard-cell power, typical
+     - 1.214 mW
+     - 1.119 mW
+     - 1.133 mW
+   * - clock network while idle
+     - 0.463 mW
+     - 0.369 mW
+     - 0.383 mW
+   * - full-load standard-cell power, typical
+     - 30.818 mW
+     - not read
+     - not read
+   * - setup, func slow
+     - +0.593 ns
+     - +0.889 ns
+     - +0.591 ns
+   * - hold after repair, func fast
+     - +0.099 ns
+     - +0.100 ns
+     - +0.100 ns
+   * - worst clock slew on a local net, slow
+     - 0.100 ns
+     - 0.281 ns (``u_bridge.access_gate[4]``, leaf ``clknet_local_bridge_0_0``)
+     - 0.117 ns (``u_sequencer.pass_carrier[18]``)
+   * - worst register clock slew, slow (all trees)
+     - 0.144 ns (gated tree of unit 0)
+     - 0.281 ns
+     - 0.144 ns (gated tree of unit 0)
+
+Without a bound, the bridge's scattered flops give a leaf of eight across the
+die whose slew is far over anything else in the trees, and whose late arrival
+is also what lifts that variant's setup (the capture of ``u_bridge.acc_saturated``
+moves later): a delay that the clock tree should not give. Cutting by parts with
+a bound of 200 um keeps the local slews under the gated trees' worst for 16
+more buffers than no bound, which cost 0.014 mW under this estimate. That is the
+tree of the second attempt at the idle goal (commit 93d2ea6, ``flow/cts.tcl``);
+its routed figures are in its release run's record.
+
+Insertion after the tree for the chosen variant, late arrival, estimated
+parasitics (``scripts/clock_insertion.tcl`` on the tree database, one corner a
+session):
+
+.. code-block:: text
+
+   slow  clk      flop gate ungated      166  min  1.155  mean  1.294  max  1.381  skew  0.226 ns  cells 6-7
+   slow  clk      flop all              4100  min  1.155  mean  2.206  max  2.730  skew  1.575 ns  cells 6-15
+   slow  ctl_clk  flop gate ungated       70  min  1.059  mean  1.101  max  1.126  skew  0.066 ns  cells 7-7
+   slow  ctl_clk  flop gate u_file_gate  585  min  1.476  mean  1.631  max  1.659  skew  0.183 ns  cells 10-11
+   fast  clk      flop gate ungated      166  min  0.519  mean  0.587  max  0.646  skew  0.127 ns  cells 6-7
+   fast  clk      flop all              4100  min  0.519  mean  1.040  max  1.370  skew  0.851 ns  cells 6-15
+   fast  ctl_clk  flop gate ungated       70  min  0.470  mean  0.490  max  0.509  skew  0.039 ns  cells 7-7
+   fast  ctl_clk  flop gate u_file_gate  585  min  0.663  mean  0.730  max  0.753  skew  0.089 ns  cells 10-11
+
+The ungated flip-flops of ``clk`` now arrive 0.6 to 1.3 ns before the gated ones
+at the slow corner (one to two buffer levels less than the tree builder's
+H-trees gave them). The paths from the gated trees into ungated flip-flops lose
+that much setup: the worst, ``u_product.first`` to ``u_bridge.acc_saturated``,
+reads +0.591 ns after the tree against +0.962 ns in release 2.0's first tree.
+The paths the other way are hold paths, which the tree stage's hold repair
+closes at their capture ends (+0.100 ns after it).
+
+Not measured in this round: routed timing, routed power, the typical-corner
+clock slew that the clocks check bars at 150 ps, and the port spread of the
+register port, all of which the release run gives.

@@ -157,3 +157,13 @@ corner. Before the clock tree the clocks are ideal and hold is not yet repaired.
      - not routed
      - not routed
      - 47 local tree buffers instead of 93
+   * - `local trees by position, second round <local_tree_trial.rst>`_
+     - flow/cts.tcl of dfa7683 with three cut rules, on a build of dfa7683 whose
+       scan database equals release 2.0's
+     - clock tree, idle power estimate
+     - +0.591 (by parts, span 200 um; estimated parasitics)
+     - 0
+     - +0.100
+     - not routed
+     - not routed
+     - 53 local tree buffers, 1.133 mW idle estimated
