@@ -362,7 +362,9 @@ Release 2.0 is a new base with spare cells and a clock network that costs less
 while the engine idles. Its plan was checked in the same way before the work
 started, by working cases through it against the requirements, the scripts and
 RTL of the released design, and the idle power by group of release 1.2 (run
-record Idle power by group, release 1.2).
+record Idle power by group, release 1.2). Its rows are numbered B1 to B5,
+since R1 to R6 number the rows of the first review above; they follow the
+order of the plan's review of release 2.0 (its R1 to R5).
 
 .. list-table::
    :header-rows: 1
@@ -410,10 +412,11 @@ record Idle power by group, release 1.2).
        (register reads and writes while idle) of the locked testbench, the
        table of ungated flip-flops in the specification, and routed timing of
        the paths into ``u_bridge.acc_saturated``, into the port valid
-       flip-flops of the butterfly units and at ``reg_ack``. Release run of
-       release 2.0: setup into ``u_bridge.acc_saturated`` +0.58 ns at slow (the
-       worst setup), hold into ``u_unit1.port_valid_1`` +0.19 ns and at
-       ``reg_ack`` +0.10 ns at fast, no flip-flop moved under a gate.
+       flip-flops of the butterfly units and at ``reg_ack``. First release run
+       of release 2.0: setup into ``u_bridge.acc_saturated`` +0.58 ns at slow
+       (the worst setup), hold into ``u_unit1.port_valid_1`` +0.19 ns and at
+       ``reg_ack`` +0.10 ns at fast. Release run with local trees by position:
+       +0.61 ns, +0.18 ns and +0.28 ns, no flip-flop moved under a gate.
    * - B3
      - The ``ctl_clk`` flip-flops of the register port would split across two
        depths. Without the root chain the ungated port flip-flops are clocked
@@ -429,6 +432,9 @@ record Idle power by group, release 1.2).
        reached at 1.179 to 1.212 ns and those behind ``u_file_gate`` at 1.415 to
        1.601 ns at slow, and the clocks check puts the port registers within
        0.341 ns of their mean (bar 0.75 ns, 3% of the period with macros).
+       Release run with local trees by position: the ungated ``ctl_clk``
+       flip-flops at 1.012 to 1.056 ns and those behind ``u_file_gate`` at 1.404
+       to 1.599 ns at slow, port registers within 0.479 ns of their mean.
    * - B4
      - The spare grid covered only the two logic channels. The clock pins are at
        x 1671 to 1690 um on the north edge, so the new gates, root buffers and
@@ -439,10 +445,11 @@ record Idle power by group, release 1.2).
      - Groups cover every row area outside the macro halos, and the own spare
        check measures the distance from every placed logic cell to its nearest
        group.
-     - The own spare check, seen failing once. Release run of release 2.0: the
-       farthest of 44,459 placed logic cells is 140.9 um from its group (bar
-       150 um), and check-spares-fault fails on a spare with a connected
-       output.
+     - The own spare check, seen failing once. First release run of release
+       2.0: the farthest of 44,459 placed logic cells is 140.9 um from its group
+       (bar 150 um), and check-spares-fault fails on a spare with a connected
+       output. Release run with local trees by position: the farthest of 44,515
+       is 140.9 um from its group.
    * - B5
      - Spare names of the form spare_GROUP_TYPE repeat within a group that holds
        two cells of one type. The database refuses or renames them, and an ECO

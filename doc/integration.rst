@@ -25,7 +25,11 @@ from synthesis to GDS, with spare cells for metal-only changes and clock trees
 that cost less while the engine idles. The function, the ports, the constraints
 and the budgets are those of release 1.2. It is built by ``make signoff
 RELEASE=1`` in a checkout of its commit, and its views have the names below.
-Its figures come from its release run (run record of release 2.0).
+Its figures come from its release run (run record of release 2.0 with local
+trees by position, commit 3bb026e on a build of 93d2ea6). Release 2.0's first
+release run (e00aaf9) had the tree builder's trees under the ungated
+flip-flops and missed the idle goal; it is superseded, and its views are not
+the release's.
 
 .. list-table:: What changed for the chip
    :header-rows: 1
@@ -48,7 +52,8 @@ Its figures come from its release run (run record of release 2.0).
        flip-flops, so a metal-only change cannot add a register
    * - clock trees
      - a spine of ``sg13g2_buf_8`` from each clock pin to regional taps, the
-       clock gates at the taps, and no root chain of ``sg13g2_buf_16``;
+       clock gates at the taps, local trees built by position for the 236
+       ungated flip-flops (53 buffers), and no root chain of ``sg13g2_buf_16``;
        insertion in the table below
    * - timing models
      - the same pins and arcs. The constraint arcs of the ``clk`` inputs and
@@ -58,10 +63,9 @@ Its figures come from its release run (run record of release 2.0).
      - 7 chains on ``clk`` and one on ``ctl_clk``, now with the seven flip-flops
        that ECO 1 added; the order is in ``tamegan_acq_scan_chains.txt``
    * - power
-     - standard cells 33.49 mW at full load and 1.800 mW idle at the typical
-       corner (release 1.2: 34.22 and 2.762 mW), ratio 5.4%; the SRAMs draw
-       13.46 mW at full load, apart. The release's idle goal of 1.4 mW is not met
-       (``signoff/pending``)
+     - standard cells 33.05 mW at full load and 1.341 mW idle at the typical
+       corner (release 1.2: 34.22 and 2.762 mW), ratio 4.1%, within the release's
+       goals of 34.22 and 1.4 mW; the SRAMs draw 13.46 mW at full load, apart
 
 Clock insertion at each clock pin, late rising arrival at the register and SRAM
 clock pins with the constraints' 5% derate and driving cell, on the final
@@ -76,24 +80,34 @@ database with extracted parasitics (``make clock-insertion`` in the release run)
      - Fast, earliest to latest
    * - ``clk``
      - 4,100 flip-flops
-     - 1.401 to 2.509 ns (skew 1.108)
-     - 0.589 to 1.071 ns (skew 0.482)
+     - 1.064 to 2.464 ns (skew 1.400)
+     - 0.426 to 1.054 ns (skew 0.628)
    * - ``clk``
      - 12 SRAM clock pins
-     - 1.050 to 1.844 ns
-     - 0.428 to 0.785 ns
+     - 1.015 to 1.824 ns
+     - 0.421 to 0.774 ns
    * - ``ctl_clk``
      - 655 flip-flops
-     - 1.179 to 1.601 ns (skew 0.422)
-     - 0.493 to 0.669 ns (skew 0.177)
+     - 1.012 to 1.599 ns (skew 0.587)
+     - 0.414 to 0.670 ns (skew 0.256)
 
-The 166 ungated ``clk`` flip-flops come first (1.401 to 1.667 ns at slow) and
-the flip-flops behind ``u_unit0_gate`` last (2.242 to 2.509 ns). In release 1.2
+By tap and gate at slow (fast): the 166 ungated ``clk`` flip-flops 1.064 to
+1.280 ns (0.426 to 0.517), behind the bridge tap 1.064 to 2.293 ns (0.426 to
+0.952) and behind the sequencer tap 1.224 to 2.464 ns (0.492 to 1.054), ungated
+included; behind ``u_unit0_gate``, the farthest, 2.213 to 2.464 ns (0.946 to
+1.054); the 70 ungated ``ctl_clk`` flip-flops 1.012 to 1.056 ns (0.414 to 0.434)
+and the 585 behind ``u_file_gate`` 1.404 to 1.599 ns (0.592 to 0.670). The
+clocks check holds the port registers within 0.102 ns of their mean on ``clk``
+and 0.479 ns on ``ctl_clk`` at slow (bars 0.5 and 0.75 ns). In release 1.2
 the root chain delayed the ungated flip-flops to the far units, so its tree was
 later and narrower. The skew inside the block is timed with the rest of the
 paths, and the timing models hold the insertion in their arcs.
 
-The models keep release 1.2's pins and arcs. The largest changes at slow are on
+The models keep release 1.2's pins and arcs. The comparison below was made on
+the first release run's models, whose ungated flip-flops were clocked 0.16 to
+0.39 ns later than in the release's (table above); the release's models were not
+compared with release 1.2's arc by arc, and the arcs of the ``clk`` inputs that
+the ungated flip-flops capture move by about that much more. The largest changes at slow are on
 the inputs captured in ``clk``: the setup time of ``smp_data`` rose by up to
 1.67 ns (to at most 0.19 ns) and its hold time fell by the same amount, the setup
 times of ``rst_n``, ``ctl_rst_n`` and ``scan_in`` rose by 1.34, 1.63 and up to

@@ -704,8 +704,8 @@ about 425 um of wire, 73 fF at the platform's 0.173 fF/um. A size-1 gate of the
 kit drives that with a transition of about 0.49 ns at the slow corner
 (``sg13g2_nand2_1``), a quarter of its 0.3 pF limit, and a size-2 spare drives
 it back with about 0.25 ns. In release 2.0's release run the farthest of the
-44,459 placed logic cells is 140.9 um from its nearest group (run record of
-release 2.0).
+44,515 placed logic cells is 140.9 um from its nearest group (run record of
+release 2.0 with local trees by position).
 
 Spare list
 ^^^^^^^^^^
@@ -1217,6 +1217,15 @@ goals are idle standard-cell power of at most 1.4 mW (the estimate and 0.1 mW
 for the uncertainty of the ungated trees, below the plan's 1.6 mW) and
 full-load standard-cell power of at most 34.22 mW, both at the typical corner in
 the windows of the idle power check.
+
+The first tree, with the tree builder's H-trees under the ungated flip-flops,
+read 1.800 mW idle in release 2.0's first release run, its ungated register
+trees drawing 0.917 mW against the estimate's 0.40 mW. With the local trees by
+position, the release run reads 1.341 mW idle and 33.050 mW at full load (run
+record of release 2.0 with local trees by position): the ungated register trees
+of 57 cells draw 0.465 mW, the spines, taps and the branch to the gates 0.104
+mW, the gates 0.021 mW and the clock pins of the 236 ungated flip-flops 0.742
+mW.
 
 RTL freeze
 ----------

@@ -3,6 +3,8 @@ Release 2.0
 
 Release 2.0 is the first base build of the sources with ECO 1's function, with
 the outline held at release 1.2's, 810 spare cells and the new clock trees.
+This is its first release run, which missed the idle goal. The second, with
+local trees by position (``runs/release_2.0_local_trees.rst``), supersedes it.
 
 What was run
 ------------

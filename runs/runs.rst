@@ -167,3 +167,13 @@ corner. Before the clock tree the clocks are ideal and hold is not yet repaired.
      - not routed
      - not routed
      - 53 local tree buffers, 1.133 mW idle estimated
+   * - `release 2.0 with local trees by position <release_2.0_local_trees.rst>`_
+     - 93d2ea6 stages, 3bb026e sign-off, clean checkout, empty build folder
+       (build R3), repeated by build S3
+     - sign-off with the release bars, all checks
+     - +0.612
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - die 5.277 mm2, 52.05% at the start, 810 spares, idle 1.341 mW
