@@ -13,9 +13,9 @@ What was run
 
 Two clean checkouts of 93d2ea6, each with an empty build folder, were built side
 by side: build R3 with ``make signoff RELEASE=1`` and build S3 with ``make final
-views``. R3 reached the views in 1 h 53 min (synthesis and placement 8 min,
-scan 1.5 min, clock tree 5 min, routing 75 min, the routed repair stage 24 min,
-fill, GDS and views 3 min); S3 took 1 h 54 min. The sign-off command and the
+views``. Each reached the views in about 1 h 54 min (synthesis, floorplan and
+placement 6.5 min, scan 1.5 min, clock tree 5 min, routing 75 min, the routed
+repair stage 24 min, fill, GDS and views 3 min). The sign-off command and the
 project's checks then ran on R3.
 
 That first release run at 93d2ea6 failed one item besides the mutant score:
@@ -63,7 +63,7 @@ Clock tree
 ----------
 
 After the tree (flow report, estimated parasitics): setup +0.591 ns at slow, hold
-+0.114 ns at slow and +0.099 ns at fast after 548 hold buffers, worst register
++0.114 ns at slow and +0.100 ns at fast after 548 hold buffers, worst register
 clock slew 0.144 ns at slow (in unit 0's gated tree), no electrical violation, 7
 far-sink buffers (20 in the first run), all on gated trees. The local trees, from
 the tree stage's log:

@@ -36,7 +36,7 @@ routing.
 **No release is signed off.** Release 2.0's release run
 (`runs/release_2.0_local_trees.rst`) was `make signoff RELEASE=1` on a clean
 checkout of 93d2ea6 with an empty build folder (build R3): the database in 1 hour
-53 minutes, then the sign-off command and the project's checks. That first run
+54 minutes, then the sign-off command and the project's checks. That first run
 failed the sign-off record besides the mutant score, since the renewed clock
 tree moved the count of endpoints under an exception from 8,892 to 8,898; the
 record was renewed from that build (3bb026e), and the release run was repeated
