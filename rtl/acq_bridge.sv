@@ -129,6 +129,10 @@ module acq_bridge (
   logic        access_arm_legal;
   logic        access_start_legal;
   logic        busy;
+  logic        capturing;
+  logic        running;
+  logic [2:0]  capture_end;
+  logic [2:0]  pass_end;
   logic [2:0]  window_select;
   logic        window_known;
   logic        window_return;
@@ -179,7 +183,7 @@ module acq_bridge (
   assign is_status = access_write && access_addr == 10'h002;
   assign is_code = access_write && access_addr == 10'h022;
   assign is_window = !access_write && access_addr == 10'h031;
-  assign busy = capture_busy || pass_busy;
+  assign busy = capturing || running;
   assign window_select = mem_addr[14:12];
   assign window_known = window_select <= 3'd4;
 
@@ -380,10 +384,18 @@ module acq_bridge (
   end
 
   // status and commands
+  // The busy bits that cross to STATUS fall four cycles after the end of a
+  // capture or a run sets SNAPSHOT_VALID or DONE, more than a ctl_clk period
+  // plus the crossing bound, so that no STATUS word shows a finished capture or
+  // run as aborted. An abort clears them at once.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      capturing <= 1'b0;
+      running <= 1'b0;
       capture_busy <= 1'b0;
       pass_busy <= 1'b0;
+      capture_end <= 3'd0;
+      pass_end <= 3'd0;
       done <= 1'b0;
       err_illegal <= 1'b0;
       err_busy <= 1'b0;
@@ -401,11 +413,29 @@ module acq_bridge (
       run_start <= start_taken;
       run_abort <= 1'b0;
 
+      if (capture_end != 3'd0) begin
+        capture_end <= capture_end - 3'd1;
+      end
+      if (capture_end == 3'd1) begin
+        capture_busy <= 1'b0;
+      end
+
+      if (pass_end != 3'd0) begin
+        pass_end <= pass_end - 3'd1;
+      end
+      if (pass_end == 3'd1) begin
+        pass_busy <= 1'b0;
+      end
+
       if (executing_command && abort_command) begin
-        capture_abort <= capture_busy;
-        run_abort <= pass_busy;
+        capture_abort <= capturing;
+        run_abort <= running;
+        capturing <= 1'b0;
+        running <= 1'b0;
         capture_busy <= 1'b0;
         pass_busy <= 1'b0;
+        capture_end <= 3'd0;
+        pass_end <= 3'd0;
       end
 
       if (executing_command && arm_command) begin
@@ -414,7 +444,9 @@ module acq_bridge (
         end else if (!access_arm_legal) begin
           err_illegal <= 1'b1;
         end else begin
+          capturing <= 1'b1;
           capture_busy <= 1'b1;
+          capture_end <= 3'd0;
           snapshot_valid <= 1'b0;
         end
       end
@@ -426,7 +458,9 @@ module acq_bridge (
           err_illegal <= 1'b1;
           done <= 1'b1;
         end else begin
+          running <= 1'b1;
           pass_busy <= 1'b1;
+          pass_end <= 3'd0;
           acc_saturated <= 1'b0;
           inverse_clipped <= 1'b0;
         end
@@ -453,12 +487,14 @@ module acq_bridge (
       end
 
       if (capture_done) begin
-        capture_busy <= 1'b0;
+        capturing <= 1'b0;
+        capture_end <= 3'd4;
         snapshot_valid <= 1'b1;
       end
 
       if (run_done) begin
-        pass_busy <= 1'b0;
+        running <= 1'b0;
+        pass_end <= 3'd4;
         done <= 1'b1;
       end
 
@@ -479,13 +515,13 @@ module acq_bridge (
       capture_tail <= 3'd0;
       record_tail <= 3'd0;
     end else begin
-      if (capture_busy) begin
+      if (capturing) begin
         capture_tail <= 3'd4;
       end else if (capture_tail != 3'd0) begin
         capture_tail <= capture_tail - 3'd1;
       end
 
-      if (pass_busy) begin
+      if (running) begin
         record_tail <= 3'd4;
       end else if (record_tail != 3'd0) begin
         record_tail <= record_tail - 3'd1;
@@ -493,8 +529,8 @@ module acq_bridge (
     end
   end
 
-  assign capture_clock_on = access_gate[GATE_CAPTURE] || capture_busy || capture_tail != 3'd0;
-  assign record_clock_on = access_gate[GATE_RECORD] || pass_busy || record_tail != 3'd0 || state == CORE_EXECUTE || state == CORE_WINDOW;
+  assign capture_clock_on = access_gate[GATE_CAPTURE] || capturing || capture_tail != 3'd0;
+  assign record_clock_on = access_gate[GATE_RECORD] || running || record_tail != 3'd0 || state == CORE_EXECUTE || state == CORE_WINDOW;
   assign win_snap_on = access_gate[GATE_SNAP];
   assign code_clock_on = access_gate[GATE_CODE];
   assign win_acc_on = access_gate[GATE_ACC];

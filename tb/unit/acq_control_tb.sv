@@ -161,6 +161,7 @@ module acq_control_tb;
   int          run_pass;
   int          run_countdown;
   int          active_tail;
+  int          run_extra;
   int          run_starts;
   logic [31:0] started_config [10];
 
@@ -183,6 +184,20 @@ module acq_control_tb;
   logic        ack_before;
   logic        req_before;
   logic [31:0] rdata_before;
+
+  // end levels on their way to the synchronizers
+  realtime     busy_delay;
+  realtime     result_delay;
+  logic        capture_busy_late;
+  logic        pass_busy_late;
+  logic        done_late;
+  logic        snapshot_valid_late;
+  bit          end_checks;
+  logic [9:0]  status_before;
+  realtime     done_rise;
+  realtime     snapshot_rise;
+  int          done_straddles;
+  int          snapshot_straddles;
 
   reset_sync u_core_reset (
     .clk       (clk),
@@ -267,12 +282,12 @@ module acq_control_tb;
     .core_ack                   (core_ack),
     .core_ready                 (core_ready),
     .core_rdata                 (core_rdata),
-    .capture_busy               (capture_busy),
-    .pass_busy                  (pass_busy),
-    .done                       (done),
+    .capture_busy               (capture_busy_late),
+    .pass_busy                  (pass_busy_late),
+    .done                       (done_late),
     .err_illegal                (err_illegal),
     .err_busy                   (err_busy),
-    .snapshot_valid             (snapshot_valid),
+    .snapshot_valid             (snapshot_valid_late),
     .codes_valid                (codes_valid)
   );
 
@@ -456,7 +471,7 @@ module acq_control_tb;
       end else if (run_start) begin
         run_active <= 1'b1;
         run_pass <= 0;
-        run_countdown <= RUN_PASS_CYCLES;
+        run_countdown <= RUN_PASS_CYCLES + run_extra;
         run_starts <= run_starts + 1;
         started_config[0] <= 32'(cfg_segments);
         started_config[1] <= 32'(cfg_passes);
@@ -551,6 +566,43 @@ module acq_control_tb;
 
   always @(negedge ctl_rst_n) begin
     ctl_resets++;
+  end
+
+  // each path to a synchronizer may take any time inside the crossing bound
+  always @(capture_busy) capture_busy_late <= #(busy_delay) capture_busy;
+  always @(pass_busy) pass_busy_late <= #(busy_delay) pass_busy;
+  always @(done) done_late <= #(result_delay) done;
+  always @(snapshot_valid) snapshot_valid_late <= #(result_delay) snapshot_valid;
+
+  // the edges at which the core takes the end of a run or a capture
+  always @(posedge clk) begin
+    if (run_done) begin
+      done_rise = $realtime;
+    end
+    if (capture_done) begin
+      snapshot_rise = $realtime;
+    end
+  end
+
+  // a ctl_clk edge that falls while a result bit is still on its way
+  always @(posedge ctl_clk) begin
+    if (end_checks && $realtime - done_rise < result_delay) begin
+      done_straddles++;
+    end
+    if (end_checks && $realtime - snapshot_rise < result_delay) begin
+      snapshot_straddles++;
+    end
+  end
+
+  // every word that a STATUS read can load: a busy bit never falls before the result of its end
+  always @(negedge ctl_clk) begin
+    if (end_checks && status_before[1] && !u_regs.status[1] && !u_regs.status[2]) begin
+      check(1'b0, $sformatf("STATUS 0x%03h: PASS_BUSY fell without DONE", u_regs.status));
+    end
+    if (end_checks && status_before[0] && !u_regs.status[0] && !u_regs.status[6]) begin
+      check(1'b0, $sformatf("STATUS 0x%03h: CAPTURE_BUSY fell without SNAPSHOT_VALID", u_regs.status));
+    end
+    status_before = u_regs.status;
   end
 
   always @(negedge rst_n) begin
@@ -751,6 +803,15 @@ module acq_control_tb;
     run_starts = 0;
     window_clock_errors = 0;
     port_checks = 1'b0;
+    busy_delay = 0.0;
+    result_delay = 0.0;
+    run_extra = 0;
+    end_checks = 1'b0;
+    status_before = 10'd0;
+    done_rise = -1.0e6;
+    snapshot_rise = -1.0e6;
+    done_straddles = 0;
+    snapshot_straddles = 0;
     for (int w = 0; w < 640; w++) begin
       codes[w] = {$urandom, $urandom};
     end
@@ -1082,6 +1143,53 @@ module acq_control_tb;
       access(1'b0, THRESHOLD, 32'd0, value, acked, latency);
       check(value == 32'(i), "back-to-back write and read");
     end
+
+    // ends of runs and captures at every phase of ctl_clk, polled at every read, with
+    // each result bit reaching its synchronizer 11 ns after the busy bit
+    result_delay = 11.0;
+    write_reg(STATUS, 32'h3FF);
+    end_checks = 1'b1;
+    for (int phase = 0; phase < 16; phase++) begin
+      configure(3, 1, phase);
+      run_extra = phase;
+      starts = run_starts;
+      write_reg(COMMAND, START);
+      check(run_starts == starts + 1, $sformatf("run started at phase %0d", phase));
+      value = PASS_BUSY;
+      for (int i = 0; i < 3000 && (value & PASS_BUSY) != 0; i++) begin
+        read_reg(STATUS, value);
+      end
+      check((value & (PASS_BUSY | DONE)) == DONE, $sformatf("end of a run at phase %0d: STATUS 0x%03h", phase, value));
+      write_reg(STATUS, DONE);
+
+      write_reg(CAPTURE_LENGTH, 32'd2048);
+      write_reg(COMMAND, ARM);
+      fork
+        begin
+          repeat (phase) @(negedge clk);
+          for (int b = 0; b < 512; b++) begin
+            @(negedge clk);
+            smp_valid = 1'b1;
+            smp_data = beats[b];
+          end
+          @(negedge clk);
+          smp_valid = 1'b0;
+        end
+        begin
+          value = CAPTURE_BUSY;
+          for (int i = 0; i < 200 && (value & CAPTURE_BUSY) != 0; i++) begin
+            read_reg(STATUS, value);
+          end
+        end
+      join
+      check((value & (CAPTURE_BUSY | SNAPSHOT_VALID)) == SNAPSHOT_VALID,
+            $sformatf("end of a capture at phase %0d: STATUS 0x%03h", phase, value));
+    end
+    end_checks = 1'b0;
+    result_delay = 0.0;
+    run_extra = 0;
+    $display("result bits in flight at a ctl_clk edge: %0d ends of runs, %0d ends of captures", done_straddles, snapshot_straddles);
+    check(done_straddles > 0 && snapshot_straddles > 0, "a result bit is in flight at a ctl_clk edge at some end");
 
     check(window_clock_errors == 0, "every window and code access finds its clock running");
 
