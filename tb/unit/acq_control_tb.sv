@@ -197,6 +197,9 @@ module acq_control_tb;
   realtime     done_rise;
   realtime     snapshot_rise;
   int          done_straddles;
+  realtime     take_time;
+  realtime     capture_busy_fall;
+  realtime     pass_busy_fall;
   int          snapshot_straddles;
 
   reset_sync u_core_reset (
@@ -583,6 +586,9 @@ module acq_control_tb;
       snapshot_rise = $realtime;
     end
   end
+
+  always @(negedge capture_busy) capture_busy_fall = $realtime;
+  always @(negedge pass_busy) pass_busy_fall = $realtime;
 
   // a ctl_clk edge that falls while a result bit is still on its way
   always @(posedge ctl_clk) begin
@@ -1160,6 +1166,8 @@ module acq_control_tb;
         read_reg(STATUS, value);
       end
       check((value & (PASS_BUSY | DONE)) == DONE, $sformatf("end of a run at phase %0d: STATUS 0x%03h", phase, value));
+      check($rtoi((pass_busy_fall - done_rise) / 11.764 + 0.5) == 4,
+            $sformatf("PASS_BUSY falls in the core four cycles after DONE rises, phase %0d", phase));
       write_reg(STATUS, DONE);
 
       write_reg(CAPTURE_LENGTH, 32'd2048);
@@ -1172,6 +1180,8 @@ module acq_control_tb;
             smp_valid = 1'b1;
             smp_data = beats[b];
           end
+          @(posedge clk);
+          take_time = $realtime;
           @(negedge clk);
           smp_valid = 1'b0;
         end
@@ -1184,6 +1194,8 @@ module acq_control_tb;
       join
       check((value & (CAPTURE_BUSY | SNAPSHOT_VALID)) == SNAPSHOT_VALID,
             $sformatf("end of a capture at phase %0d: STATUS 0x%03h", phase, value));
+      check($rtoi((snapshot_rise - take_time) / 11.764 + 0.5) == 3 && $rtoi((capture_busy_fall - take_time) / 11.764 + 0.5) == 7,
+            $sformatf("SNAPSHOT_VALID rises three and CAPTURE_BUSY falls seven cycles after the last beat, phase %0d", phase));
     end
     end_checks = 1'b0;
     result_delay = 0.0;
