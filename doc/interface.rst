@@ -149,8 +149,10 @@ core clock domain and is acknowledged about eight ``ctl_clk`` cycles after the
 request. No access waits for a capture or a pass. A ``STATUS`` read made after a
 core access has been acknowledged shows all status changes caused by that access.
 
-Addresses that the table does not list read 0 and ignore writes. Bits that a
-register does not define read 0 and ignore writes.
+Addresses that the table does not list read 0 and ignore writes. Reads of
+``COMMAND`` and ``CODE_DATA_HIGH``, writes of read-only registers and accesses to
+unlisted addresses are served by the control side as control register accesses.
+Bits that a register does not define read 0 and ignore writes.
 
 Registers
 ---------
@@ -306,7 +308,8 @@ domain. Registers of the core side are read or executed in the core domain.
      - RO
      - core
      - 0
-     - bits 15:0, longest segment of the last pass in ``clk`` cycles
+     - bits 15:0, longest segment of the last pass in ``clk`` cycles, written
+       when a run ends, 0 during a run and after an aborted run
    * - 0x043
      - ``PASSES_DONE``
      - RO
@@ -318,7 +321,8 @@ domain. Registers of the core side are read or executed in the core domain.
      - RO
      - core
      - 0
-     - bits 2:0, pass with the highest top power
+     - bits 2:0, pass with the highest top power of the passes ended so far,
+       updated with ``PASSES_DONE`` as each pass ends
    * - 0x080 + 4p
      - ``RESULT_LAG(p)``
      - RO
@@ -360,11 +364,12 @@ STATUS
    * - 0
      - ``CAPTURE_BUSY``
      - RO
-     - a capture is armed or running
+     - a capture is armed or running, or ended less than four ``clk`` cycles ago
    * - 1
      - ``PASS_BUSY``
      - RO
-     - a run of passes is in progress
+     - a run of passes is in progress, or ended less than four ``clk`` cycles
+       ago
    * - 2
      - ``DONE``
      - W1C
@@ -400,16 +405,25 @@ STATUS
        of its stages
 
 Bits 0 to 4 and 6 to 9 are held in the core and reach ``STATUS`` through
-synchronizers. A change that no command caused (the end of a capture or a run)
-appears two to three ``ctl_clk`` cycles after it happens in the core. Right after
-a control reset they read 0, for the time given under Resets. A write to
-``STATUS`` is a core access that clears the core bits written with 1.
-``ACCESS_LOST`` is held in the control domain and cleared by the same write.
+synchronizers, each on its own. A change that no command caused appears two to
+three ``ctl_clk`` cycles after it happens in the core. At the end of a capture or
+a run the core sets ``SNAPSHOT_VALID`` or ``DONE`` first and clears
+``CAPTURE_BUSY`` or ``PASS_BUSY`` four ``clk`` cycles later. That is more than one
+``ctl_clk`` cycle plus the skew that the synchronizers allow, so no ``STATUS`` word
+shows a busy bit cleared while the result bit of the same end is still 0. The
+result bit appears two to three ``ctl_clk`` cycles after the end, and the busy bit
+falls in ``STATUS`` four ``clk`` cycles and two to three ``ctl_clk`` cycles after
+it. Between the two, both bits read 1, and ``irq_done`` can rise while
+``PASS_BUSY`` still reads 1. Right after a control reset the core bits read 0, for
+the time given under Resets. A write to ``STATUS`` is a core access that clears
+the core bits written with 1. ``ACCESS_LOST`` is held in the control domain and
+cleared by the same write.
 
 ``ACC_SATURATED`` and ``INVERSE_CLIPPED`` are set during a run, at the clip, and
 stay set until a legal start, a write of 1 or a core reset clears them. They
 therefore cover every pass since the last legal start. A clip in the core cycle
-in which a write of 1 clears the bit leaves it set. ``ACC_SATURATED`` shows that
+in which a write of 1 clears the bit leaves it set. The same holds for ``DONE``
+and the end of a run. ``ACC_SATURATED`` shows that
 the signal fills the accumulator within ``SEGMENTS`` segments, and
 ``INVERSE_CLIPPED`` that ``ACC_SHIFT`` is too small for it. Either lowers the
 detection statistic. A clip in the forward transforms sets no bit.
@@ -421,14 +435,18 @@ Commands
 --------
 
 A write to ``COMMAND`` sends the bits that are set to the core. If ``ABORT`` is
-set, the other bits are ignored. Otherwise ``ARM`` is executed before ``START``,
-and ``START`` written together with ``ARM`` starts no pass, because the capture is
-then running.
+set, the other bits are ignored. Otherwise ``ARM`` is executed before ``START``.
+``START`` written together with a legal ``ARM`` starts no pass and sets
+``ERR_BUSY``, because the capture is then running. If the arming is rejected for
+its length, ``START`` acts as if written alone.
 
 Arming a capture takes ``CAPTURE_LENGTH`` L. With 1 <= L <= 65,536 the capture is
 armed, ``SNAPSHOT_LENGTH`` and ``INPUT_POWER`` become 0, and the first beat after
 the arming is sample 0. The capture ends when L samples are written, and then
-``SNAPSHOT_LENGTH`` becomes L and ``INPUT_POWER`` the sum over those L samples. A
+``SNAPSHOT_LENGTH`` becomes L and ``INPUT_POWER`` the sum over those L samples.
+In the core, ``SNAPSHOT_VALID`` rises at the third rising edge of ``clk`` after
+the edge that takes the beat holding sample L - 1, and ``CAPTURE_BUSY`` falls at
+the seventh. A
 final beat that holds samples beyond L is written but not counted, and the nibbles
 of the last word after the last beat are written as 0. With any other
 L the arming is rejected, ``ERR_ILLEGAL`` is set and the snapshot is unchanged.
@@ -446,7 +464,7 @@ hold:
 A legal start clears ``PASSES_DONE``, ``BEST_PASS``, ``SEGMENT_CYCLES``, all
 result registers, ``ACC_SATURATED`` and ``INVERSE_CLIPPED``, sets ``PASS_BUSY``
 and runs the passes. Each pass writes its result registers when it ends. After
-the last pass ``PASS_BUSY`` falls and ``DONE`` is set. An illegal start runs
+the last pass ``DONE`` is set, and ``PASS_BUSY`` falls four ``clk`` cycles later. An illegal start runs
 nothing, changes no result, and sets ``ERR_ILLEGAL`` and ``DONE``.
 
 ``ABORT`` stops a capture or a run at once. An aborted capture leaves
@@ -456,11 +474,12 @@ ended, and does not set ``DONE``. ``ABORT`` while idle has no effect.
 Requests during a capture or a run
 ----------------------------------
 
-Busy is judged when the core takes the access. While ``CAPTURE_BUSY`` or
-``PASS_BUSY`` is set in the core, a ``START``, an
-``ARM``, a code write or a ``MEM_DATA_LOW`` read is acknowledged without waiting,
-has no effect and sets ``ERR_BUSY``. A code write then does not advance
-``CODE_ADDR``, and a ``MEM_DATA_LOW`` read returns 0. Register writes to the
+Busy is judged when the core takes the access, from the capture and the run
+themselves, which end four ``clk`` cycles before their busy bits fall. While a
+capture is armed or running or a run is in progress, a ``START``, an ``ARM``, a
+code write or a ``MEM_DATA_LOW`` read is acknowledged without waiting, has no
+effect and sets ``ERR_BUSY``. A code write then does not advance ``CODE_ADDR``,
+and a ``MEM_DATA_LOW`` read returns 0 and sets ``MEM_DATA_HIGH`` to 0. Register writes to the
 control side, result reads, status reads, ``DONE`` clears and ``ABORT`` act as
 usual. The core takes requests one at a time, in the order in which the register
 port passes them on, and no other ordering arises.
@@ -533,8 +552,8 @@ A core reset (``rst_n``) alone:
 - clears ``SNAPSHOT_VALID`` and ``CODES_VALID``, so a start is illegal until the
   codes are loaded again and a new capture has ended, because a reset that
   asserts near a memory clock edge may disturb stored words,
-- sets ``DONE``, the error bits, ``ACC_SATURATED`` and ``INVERSE_CLIPPED`` to 0,
-  so ``irq_done`` falls,
+- sets ``DONE``, ``ERR_ILLEGAL``, ``ERR_BUSY``, ``ACC_SATURATED`` and
+  ``INVERSE_CLIPPED`` to 0 and leaves ``ACCESS_LOST``, so ``irq_done`` falls,
 - leaves the control registers unchanged.
 
 A core access (marked core in the table) that is pending when the core reset
@@ -542,14 +561,17 @@ asserts is handled in one of two ways. If the core had acknowledged it before th
 reset reached the control side, it completes as usual. Otherwise it is
 acknowledged once, after the core has left reset, with read data 0, and
 ``ACCESS_LOST`` is set. Its effect is then undefined, but any effect that it can
-have is cleared by the core reset. Firmware must repeat such an access.
+have is cleared by the core reset. A lost access changes no control register, so
+``CODE_ADDR`` and ``MEM_DATA_HIGH`` keep their values. Firmware must repeat such an
+access.
 
 A core access that starts while the core is in reset waits, without ``reg_ack``,
 until the core has left reset, and then completes as usual at the edges given
 under Leaving reset. The control side learns of a core reset through a two-flop
-synchronizer. A core access that starts within three ``ctl_clk`` cycles after
-``rst_n`` falls is therefore treated as pending at the reset and ends as a lost
-access.
+synchronizer. A core access whose ``reg_req`` rises before the first ``ctl_clk``
+edge after ``rst_n`` falls (in silicon, where the synchronizer can take one edge
+more, before the second) is therefore treated as pending at the reset. A core
+access that starts later waits, like one that starts while the core is in reset.
 
 A control reset (``ctl_rst_n``) alone:
 
@@ -557,8 +579,8 @@ A control reset (``ctl_rst_n``) alone:
   ``ACCESS_LOST``,
 - holds ``reg_ack`` and ``irq_done`` at 0, and ignores ``reg_req``,
 - leaves a capture or a run going, with the configuration taken at its start,
-- leaves ``DONE``, the error bits, ``ACC_SATURATED`` and ``INVERSE_CLIPPED``
-  set in the core, so ``irq_done`` rises again after the reset if a run has
+- leaves ``DONE``, ``ERR_ILLEGAL``, ``ERR_BUSY``, ``ACC_SATURATED`` and
+  ``INVERSE_CLIPPED`` set in the core, so ``irq_done`` rises again after the reset if a run has
   ended.
 
 A core access that was pending when the control reset asserted has taken effect

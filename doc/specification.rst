@@ -443,6 +443,17 @@ without reset that the core loads in the cycle in which it raises the acknowledg
 A reset of either side therefore cannot change data that the other side is
 taking.
 
+Status bits cross each on its own, so two bits that change at one core edge can
+reach ``STATUS`` one ``ctl_clk`` cycle apart. After a command the control side
+waits one cycle more than the synchronized acknowledge (``PORT_DELAY``), so that
+``STATUS`` shows every change that the command caused. The end of a capture or a
+run is caused by no command, so the bridge orders its two changes instead. It
+sets the result bit (``snapshot_valid``, ``done``) first and clears the busy level
+that crosses (``capture_busy``, ``pass_busy``) four ``clk`` cycles (47 ns) later,
+more than one ``ctl_clk`` period plus the crossing bound (36.8 ns). The core's own
+busy judgement uses ``capturing`` and ``running``, which end with the result bit.
+An abort clears both kinds at once.
+
 Each side also synchronizes the reset input of the other side with a sync_cell
 and uses the result as a synchronous clear of its handshake flip-flops. An
 asynchronous clear is not used, to avoid releasing registers that running logic
@@ -761,8 +772,8 @@ These registers are not gated:
 Ungated flip-flops
 ~~~~~~~~~~~~~~~~~~
 
-The synthesized netlist of the current sources has 236 flip-flops that no clock
-gate drives, 166 on ``clk`` and 70 on ``ctl_clk``. The tables give each register
+The synthesized netlist of the current sources has 244 flip-flops that no clock
+gate drives, 174 on ``clk`` and 70 on ``ctl_clk``. The tables give each register
 by its RTL name, with its flip-flop count in the netlist and the event that needs
 its edge while a gate is shut. A gate takes its enable in the cycle before the
 edge, so a register that changes at the edge on which an enable first rises gets
@@ -786,7 +797,7 @@ sets both. ``u_sequencer.pass_index`` is named ``result_pass`` after the output
 that it drives. ``u_sequencer.run_busy`` drives nothing at the top and is
 removed.
 
-.. list-table:: ``clk``, control bridge (65)
+.. list-table:: ``clk``, control bridge (73)
    :header-rows: 1
    :widths: 30 6 8 56
 
@@ -868,12 +879,18 @@ removed.
      - ``clk``
      - None. Each window request needs no edge while the gate of its unit or
        ``u_record_gate`` is shut (list below).
-   * - ``u_bridge.capture_busy``, ``u_bridge.snapshot_valid``
+   * - ``u_bridge.capturing``, ``u_bridge.snapshot_valid``
      - 2
      - ``clk``
      - Changed by ``capture_done`` at the end of a capture, when no pass runs and
        ``u_record_gate`` is shut. They need no edge while ``u_capture_gate`` is
        shut (list below).
+   * - ``u_bridge.capture_end``, ``u_bridge.capture_busy``
+     - 4
+     - ``clk``
+     - Count the four cycles after the end of a capture and then clear the busy
+       level that ``STATUS`` shows, with ``u_record_gate`` shut. They need no
+       edge while ``u_capture_gate`` is shut (list below).
    * - ``u_bridge.capture_tail``
      - 3
      - ``clk``
@@ -886,8 +903,8 @@ removed.
      - Pulses of an arm or abort command, which executes while no pass runs and
        the pass gates are shut. They need no edge while ``u_capture_gate`` or
        ``u_record_gate`` is shut (list below).
-   * - ``u_bridge.run_start``, ``u_bridge.pass_busy``
-     - 2
+   * - ``u_bridge.run_start``, ``u_bridge.running``, ``u_bridge.pass_busy``
+     - 3
      - ``clk``
      - Set by a legal start at the edge before the sequencer raises
        ``pass_active``, with ``u_wipeoff_gate`` and ``u_peak_gate`` shut. They need
@@ -900,9 +917,15 @@ removed.
    * - ``u_bridge.record_tail``
      - 3
      - ``clk``
-     - Counts the four cycles after ``pass_busy`` falls, the last of them after
+     - Counts the four cycles after ``running`` falls, the last of them after
        ``pass_active`` has fallen. It is a term of ``record_clock_on`` and needs no
        edge while ``u_record_gate`` is shut (list below).
+   * - ``u_bridge.pass_end``
+     - 3
+     - ``clk``
+     - None. It counts the four cycles after the end of a run, while
+       ``record_tail`` counts, and needs no edge while ``u_record_gate`` is shut
+       (list below).
    * - ``u_bridge.done``, ``u_bridge.err_illegal``, ``u_bridge.err_busy``
      - 3
      - ``clk``
@@ -1076,22 +1099,24 @@ ungated and the gated trees, so they are timed again after it.
   ``IDLE`` at the end of a run or on an abort. Every other change of these
   registers falls between those edges, because ``state`` is not ``IDLE`` or
   ``cooldown`` is counting.
-- Under ``u_record_gate`` (31 bits): ``win_addr`` and the five window requests,
+- Under ``u_record_gate`` (35 bits): ``win_addr`` and the five window requests,
   ``run_start``, ``run_abort``, ``capture_arm``, ``capture_abort``,
-  ``pass_busy``, ``record_tail``, ``done``, ``err_illegal``, ``err_busy``,
-  ``codes_valid``, ``acc_saturated`` and ``inverse_clipped``. Each changes only
-  at an edge after a cycle in ``CORE_EXECUTE`` or ``CORE_WINDOW`` (both terms of
-  ``record_clock_on``), in ``CORE_FINISH`` of a command (while
-  ``access_gate[1]`` is held), while ``pass_busy`` is high, or while
-  ``record_tail`` counts the four cycles after ``pass_busy`` falls. The clipping
-  bits need the last case. After an abort the units stop their clipping reports
+  ``running``, ``pass_busy``, ``pass_end``, ``record_tail``, ``done``,
+  ``err_illegal``, ``err_busy``, ``codes_valid``, ``acc_saturated`` and
+  ``inverse_clipped``. Each changes only at an edge after a cycle in
+  ``CORE_EXECUTE`` or ``CORE_WINDOW`` (both terms of ``record_clock_on``), in
+  ``CORE_FINISH`` of a command (while ``access_gate[1]`` is held), while
+  ``running`` is high, or while ``record_tail`` counts the four cycles after
+  ``running`` falls. The clipping bits, ``pass_end`` and the fall of
+  ``pass_busy`` at the end of a run need the last case. After an abort the units stop their clipping reports
   at the second edge after the abort executes, two edges before ``record_tail``
   runs out.
-- Under ``u_capture_gate`` (5 bits): ``capture_busy``, ``snapshot_valid`` and
-  ``capture_tail``. They change when an arm or abort command executes (while
-  ``access_gate[1]`` is held), on ``capture_done`` while ``capture_busy`` or
-  ``capture_tail`` is set, and as ``capture_tail`` counts down, which is itself a
-  term of ``snapshot_on``. ``capture_arm`` and ``capture_abort`` can move there by
+- Under ``u_capture_gate`` (9 bits): ``capturing``, ``snapshot_valid``,
+  ``capture_tail``, ``capture_end`` and ``capture_busy``. They change when an arm
+  or abort command executes (while ``access_gate[1]`` is held), on
+  ``capture_done`` while ``capturing`` or ``capture_tail`` is set, and as
+  ``capture_tail`` and ``capture_end`` count down together, ``capture_tail``
+  being itself a term of ``snapshot_on``. ``capture_arm`` and ``capture_abort`` can move there by
   the command case.
 - Under ``u_code_gate`` or ``u_replica_gate`` (1 bit besides the above):
   ``code_write``. ``access_gate[3]`` is set from the edge that takes a code write
@@ -1101,10 +1126,10 @@ ungated and the gated trees, so they are timed again after it.
   ``win_unit0_req`` and ``win_unit1_req`` under the gate of their own unit with
   ``access_gate`` bits 2, 4, 5 and 6.
 
-These are 78 of the 236 flip-flops. The other 158 (88 on ``clk`` and the 70 on
+These are 86 of the 244 flip-flops. The other 158 (88 on ``clk`` and the 70 on
 ``ctl_clk``) stay on the ungated clocks.
 
-None of the 78 is moved in release 2.0. A move is an RTL change, which needs its
+None of the 86 is moved. A move is an RTL change, which needs its
 own verification, and the clock network below is built for the idle goal
 without it.
 
