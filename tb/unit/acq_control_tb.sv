@@ -197,6 +197,7 @@ module acq_control_tb;
   realtime     done_rise;
   realtime     snapshot_rise;
   int          done_straddles;
+  int          tail_starts;
   realtime     take_time;
   realtime     capture_busy_fall;
   realtime     pass_busy_fall;
@@ -588,6 +589,13 @@ module acq_control_tb;
   end
 
   always @(negedge capture_busy) capture_busy_fall = $realtime;
+
+  // a start that the core executes between DONE and the fall of PASS_BUSY
+  always @(posedge clk) begin
+    if (u_bridge.executing_command && u_bridge.start_command && u_bridge.pass_end != 3'd0) begin
+      tail_starts++;
+    end
+  end
   always @(negedge pass_busy) pass_busy_fall = $realtime;
 
   // a ctl_clk edge that falls while a result bit is still on its way
@@ -817,6 +825,7 @@ module acq_control_tb;
     done_rise = -1.0e6;
     snapshot_rise = -1.0e6;
     done_straddles = 0;
+    tail_starts = 0;
     snapshot_straddles = 0;
     for (int w = 0; w < 640; w++) begin
       codes[w] = {$urandom, $urandom};
@@ -1202,6 +1211,37 @@ module acq_control_tb;
     run_extra = 0;
     $display("result bits in flight at a ctl_clk edge: %0d ends of runs, %0d ends of captures", done_straddles, snapshot_straddles);
     check(done_straddles > 0 && snapshot_straddles > 0, "a result bit is in flight at a ctl_clk edge at some end");
+
+    // ARM with START around the end of a run, one clk cycle later each time. Taken during the run both are
+    // refused, taken after it the arming runs and the start is refused, and PASS_BUSY falls in every case
+    completed = 0;
+    for (int offset = 0; offset < 28; offset++) begin
+      configure(3, 1, 0);
+      starts = run_starts;
+      write_reg(COMMAND, START);
+      wait (run_active && run_countdown == 2 + offset);
+      @(negedge clk);
+      access(1'b1, COMMAND, ARM | START, value, acked, latency);
+      wait_status(PASS_BUSY, 32'd0, 100, $sformatf("ARM with START %0d cycles before the end of a run", offset));
+      read_reg(STATUS, value);
+      check(run_starts == starts + 1 && (value & (DONE | ERR_BUSY)) == (DONE | ERR_BUSY),
+            $sformatf("ARM with START %0d cycles before the end of a run: STATUS 0x%03h", offset, value));
+      if (value & CAPTURE_BUSY) begin
+        completed++;
+        for (int b = 0; b < 512; b++) begin
+          @(negedge clk);
+          smp_valid = 1'b1;
+          smp_data = beats[b];
+        end
+        @(negedge clk);
+        smp_valid = 1'b0;
+        wait_status(CAPTURE_BUSY | SNAPSHOT_VALID, SNAPSHOT_VALID, 200, "capture armed at the end of a run");
+      end
+      write_reg(STATUS, DONE | ERR_BUSY);
+    end
+    $display("ARM with START around the end of a run: %0d of 28 armed, %0d starts between DONE and PASS_BUSY falling",
+             completed, tail_starts);
+    check(completed > 0 && completed < 28 && tail_starts > 0, "ARM with START reaches every outcome at the end of a run");
 
     check(window_clock_errors == 0, "every window and code access finds its clock running");
 
