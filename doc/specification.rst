@@ -1259,7 +1259,13 @@ The RTL of release 1.1 was frozen at commit fd13653. A functional change to a
 released layout is made as an ECO on its final database, with the change to the
 sources kept as a patch that the ECO's build applies to a copy. ECO 1 added the
 clipping bits of ``STATUS`` in release 1.2 (Tamegan-ACQ integration notes,
-section Release 1.2: ECO 1), and the sources have carried it since. The next
-base build places and routes them with the rest of the logic. In release 1.2
-the seven flip-flops of ECO 1 are on no chain, and its chains hold 4,097 and 651
+section Release 1.2: ECO 1), and the sources have carried it since. Release 2.0
+placed and routed them with the rest of the logic. In release 1.2 the seven
+flip-flops of ECO 1 are on no chain, and its chains hold 4,097 and 651
 flip-flops as in release 1.1.
+
+The end of a capture or a run as ``STATUS`` shows it (section Crossings) needs
+eight more flip-flops in the bridge. Release 2.0's spare groups hold no
+flip-flops, so the change cannot be a metal-only ECO of its layout, and it is
+released as release 2.1, a new base build of the changed sources with release
+2.0's flow, outline, pins and macro places.
