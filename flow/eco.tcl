@@ -33,6 +33,10 @@ utl::redirectStringBegin
 report_check_types -max_capacitance -violators
 set heavy [lsort -unique [lmap {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} \
   [utl::redirectStringEnd]] {set pin}]]
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set slow [lsort -unique [lmap {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} \
+  [utl::redirectStringEnd]] {set pin}]]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 
@@ -61,6 +65,52 @@ foreach pin $heavy {
   puts "$pin given a buffer for its load"
   incr index
 }
+
+# An SRAM input can also read over its 0.6 ns slew limit on the routed
+# extraction and under it on the global routes, when the gate ahead of it takes
+# a slow edge from a weak driver on a long net (u_capture.u_snap0.u_macro/A_REN
+# at 0.68 ns behind an sg13g2_inv_1 whose input an sg13g2_buf_1 drove on
+# 0.26 pF). The gate and the drivers of its inputs are sized up, unless the
+# repair has already changed the gate.
+proc size_up {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_(?:buf|inv|nand2|nor2|and2|or2))_([0-9]+)$} $master -> base drive]} {
+    return
+  }
+  foreach size {4 2} {
+    if {$size > $drive && [[ord::get_db] findMaster ${base}_$size] ne "NULL"} {
+      replace_cell [$inst getName] ${base}_$size
+      puts "[$inst getName] sized from $master to ${base}_$size"
+      return
+    }
+  }
+}
+
+foreach pin $slow {
+  set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set driver [driver_of [pin_net $inst [file tail $pin]]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set gate [$driver getInst]
+  if {![dict exists $cells [$gate getName]]
+      || [dict get $cells [$gate getName]] ne [list [$gate getLocation] [[$gate getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set source [driver_of [$iterm getNet]]
+      if {$source ne "NULL"} {
+        size_up [$source getInst]
+      }
+    }
+  }
+  size_up $gate
+}
+
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # repair_timing can leave an endpoint short of hold (RSZ-0064). A scan input
