@@ -6,70 +6,85 @@ flat on IHP SG13G2, with its own clock trees, power grid and scan chains, and is
 handed over as the views below. The ports and registers are specified in the
 Tamegan-ACQ interface manual, and the function and floorplan in the Tamegan-ACQ
 specification. The figures in these notes come from the release run of release
-1.1 (run record of release 1.1).
+2.1 (run record of release 2.1), unless they name an earlier release.
 
-The block is not signed off. The release run of the sign-off command failed on
-one item, the mutant score of the testbench over all modules (24 of 30 caught
-against a bar of 26), which is listed with its reasons in ``signoff/pending``.
-All other checks of the command, and the project's own checks of the views,
-scan, four-state behaviour, idle power and drop, passed. The same item is open
-for release 1.2 (section Release 1.2), with the same figure. Release 2.0
-(section Release 2.0) fails the same item, and its idle standard-cell power
-misses the release's own goal.
+The block is not signed off. Release 2.1's release run of the sign-off command
+failed on one item, the mutant score of the testbench over all modules (23 of 30
+caught against a bar of 26), which is listed with its reasons in
+``signoff/pending``. All other checks of the command, and the project's own
+checks of the views, scan, four-state behaviour, idle power and drop, passed.
+Releases 1.1, 1.2 and 2.0 failed the same item.
 
-Release 2.0
+Release 2.1
 -----------
 
-Release 2.0 is a new base build of the sources that carry ECO 1's function,
-from synthesis to GDS, with spare cells for metal-only changes and clock trees
-that cost less while the engine idles. The function, the ports, the constraints
-and the budgets are those of release 1.2. It is built by ``make signoff
-RELEASE=1`` in a checkout of its commit, and its views have the names below.
-Its figures come from its release run (run record of release 2.0 with local
-trees by position, commit 3bb026e on a build of 93d2ea6). Release 2.0's first
-release run (e00aaf9) had the tree builder's trees under the ungated
-flip-flops and missed the idle goal; it is superseded, and its views are not
-the release's.
+Release 2.1 is a new base build, from synthesis to GDS, of release 2.0's sources
+with one change of function. At the end of a capture or a run the core now
+clears ``CAPTURE_BUSY`` or ``PASS_BUSY`` four ``clk`` cycles after it sets
+``SNAPSHOT_VALID`` or ``DONE``, so that no ``STATUS`` read shows a busy bit
+cleared before the result bit of the same end (Tamegan-ACQ interface manual,
+section STATUS). In release 2.0 both bits changed at one core edge and crossed
+to ``ctl_clk`` on synchronizers of their own, so a read could show a finished run
+as aborted, or a finished capture as lost, for one ``ctl_clk`` cycle. Firmware
+that polls ``STATUS`` until the busy bit falls and then reads the result bit
+needs no change. Firmware woken by ``irq_done`` can find ``PASS_BUSY`` still set
+for a few cycles. The change adds eight flip-flops to the bridge, and release
+2.0's spare groups hold no flip-flops, so it is a new base build and not a
+metal-only change.
 
-.. list-table:: What changed for the chip
+The constraints, the budgets, the outline, the pins, the supply pins, the macro
+places and the grid of spare groups are release 2.0's, and so is the flow but
+for one step of the routed repair, which sizes up the drivers of an SRAM input
+that the routed extraction reads over its slew limit. Release 2.1 is
+built by ``make signoff RELEASE=1`` in a checkout of its commit, and its views
+have the names below. Every view is new, since the cells were placed and routed
+again.
+
+.. list-table:: What changed for the chip against release 1.2
    :header-rows: 1
 
    * - Item
-     - Release 2.0
+     - Release 2.1
    * - outline, pins, supply pins, macro places
      - unchanged: the LEF's size and every pin's layer and shapes equal release
        1.2's record, and so do the die, the block pins and the eight macro places
        of the database (``make compare-outline`` and
        ``compare-outline-placed``)
    * - starting utilization
-     - 52.05% (synthesized cells, 528,444 um2, and macros over the core), as
+     - 52.03% (synthesized cells, 527,383 um2, and macros over the core), as
        release 1.1 counts it; the 810 spare cells (8,524 um2) come on top
    * - spare cells
      - 81 groups of 8 gates and 2 tie cells on a grid of at most 210 um, every
-       placed logic cell within 150 um of a group; listed in
+       placed logic cell within 150 um of a group (the farthest of 44,342 at
+       140.9 um); listed in
        ``tamegan_acq_spares.txt`` (name, cell, lower-left x and y in um,
        orientation), inputs tied low, outputs open, FIXED and dont_touch; no
        flip-flops, so a metal-only change cannot add a register
    * - clock trees
      - a spine of ``sg13g2_buf_8`` from each clock pin to regional taps, the
-       clock gates at the taps, local trees built by position for the 236
-       ungated flip-flops (53 buffers), and no root chain of ``sg13g2_buf_16``;
-       insertion in the table below
+       clock gates at the taps, local trees built by position for the 244
+       ungated flip-flops (48 buffers), and no root chain of
+       ``sg13g2_buf_16``; insertion in the table below
    * - timing models
-     - the same pins and arcs. The constraint arcs of the ``clk`` inputs and
-       the clock-to-output arcs of ``scan_out`` moved with the earlier tree (see
+     - the same pins and arcs; the constraint arcs of the ``clk`` inputs and
+       the clock-to-output arcs of ``scan_out`` moved with the new tree (see
        below); the area is the die area, 5,277,262.2 um2
    * - scan chains
-     - 7 chains on ``clk`` and one on ``ctl_clk``, now with the seven flip-flops
-       that ECO 1 added; the order is in ``tamegan_acq_scan_chains.txt``
+     - 7 chains on ``clk`` and one on ``ctl_clk``, with the flip-flops that ECO 1
+       and the ``STATUS`` ordering added; the order is in
+       ``tamegan_acq_scan_chains.txt``
+   * - ``STATUS``
+     - the busy bits fall four ``clk`` cycles after the result bit of the same
+       end (above)
    * - power
-     - standard cells 33.05 mW at full load and 1.341 mW idle at the typical
-       corner (release 1.2: 34.22 and 2.762 mW), ratio 4.1%, within the release's
-       goals of 34.22 and 1.4 mW; the SRAMs draw 13.46 mW at full load, apart
+     - standard cells 33.21 mW at full load and 1.355 mW idle at the typical
+       corner (release 1.2: 34.22 and 2.762 mW; release 2.0: 33.05 and 1.341
+       mW), ratio 4.1%, within the release's goals of 34.22 and 1.4 mW; the SRAMs
+       draw 13.46 mW at full load, apart
 
 Clock insertion at each clock pin, late rising arrival at the register and SRAM
 clock pins with the constraints' 5% derate and driving cell, on the final
-database with extracted parasitics (``make clock-insertion`` in the release run):
+database with extracted parasitics (``make clock-insertion``):
 
 .. list-table::
    :header-rows: 1
@@ -79,42 +94,53 @@ database with extracted parasitics (``make clock-insertion`` in the release run)
      - Slow, earliest to latest
      - Fast, earliest to latest
    * - ``clk``
-     - 4,100 flip-flops
-     - 1.064 to 2.464 ns (skew 1.400)
-     - 0.426 to 1.054 ns (skew 0.628)
+     - 4,108 flip-flops
+     - 1.158 to 2.531 ns (skew 1.373)
+     - 0.470 to 1.077 ns (skew 0.607)
    * - ``clk``
      - 12 SRAM clock pins
-     - 1.015 to 1.824 ns
-     - 0.421 to 0.774 ns
+     - 1.127 to 1.817 ns
+     - 0.471 to 0.796 ns
    * - ``ctl_clk``
      - 655 flip-flops
-     - 1.012 to 1.599 ns (skew 0.587)
-     - 0.414 to 0.670 ns (skew 0.256)
+     - 0.997 to 1.498 ns (skew 0.501)
+     - 0.414 to 0.623 ns (skew 0.209)
 
-By tap and gate at slow (fast): the 166 ungated ``clk`` flip-flops 1.064 to
-1.280 ns (0.426 to 0.517), behind the bridge tap 1.064 to 2.293 ns (0.426 to
-0.952) and behind the sequencer tap 1.224 to 2.464 ns (0.492 to 1.054), ungated
-included; behind ``u_unit0_gate``, the farthest, 2.213 to 2.464 ns (0.946 to
-1.054); the 70 ungated ``ctl_clk`` flip-flops 1.012 to 1.056 ns (0.414 to 0.434)
-and the 585 behind ``u_file_gate`` 1.404 to 1.599 ns (0.592 to 0.670). The
-clocks check holds the port registers within 0.102 ns of their mean on ``clk``
-and 0.479 ns on ``ctl_clk`` at slow (bars 0.5 and 0.75 ns). In release 1.2
-the root chain delayed the ungated flip-flops to the far units, so its tree was
-later and narrower. The skew inside the block is timed with the rest of the
-paths, and the timing models hold the insertion in their arcs.
+By tap and gate at slow (fast): the 174 ungated ``clk`` flip-flops 1.158 to
+1.369 ns (0.470 to 0.552), behind the bridge tap 1.158 to 2.489 ns (0.470 to
+1.035) and behind the sequencer tap 1.167 to 2.531 ns (0.483 to 1.077), ungated
+included; behind ``u_unit0_gate``, the farthest, 2.345 to 2.531 ns (1.003 to
+1.077); the 70 ungated ``ctl_clk`` flip-flops 0.997 to 1.040 ns (0.414 to 0.432)
+and the 585 behind ``u_file_gate`` 1.324 to 1.498 ns (0.555 to 0.623). The
+clocks check holds the port registers within 0.248 ns of their mean on ``clk``
+and 0.401 ns on ``ctl_clk`` at slow (bars 0.5 and 0.75 ns). The skew inside the
+block is timed with the rest of the paths, and the timing models hold the
+insertion in their arcs.
 
-The models keep release 1.2's pins and arcs. The comparison below was made on
-the first release run's models, whose ungated flip-flops were clocked 0.16 to
-0.39 ns later than in the release's (table above); the release's models were not
-compared with release 1.2's arc by arc, and the arcs of the ``clk`` inputs that
-the ungated flip-flops capture move by about that much more. The largest changes at slow are on
-the inputs captured in ``clk``: the setup time of ``smp_data`` rose by up to
-1.67 ns (to at most 0.19 ns) and its hold time fell by the same amount, the setup
-times of ``rst_n``, ``ctl_rst_n`` and ``scan_in`` rose by 1.34, 1.63 and up to
-1.44 ns, and ``smp_valid`` moved by 0.52 ns. The clock-to-output times of
-``scan_out`` fell by up to 0.78 ns. On ``ctl_clk`` the setup and hold times of
-``reg_addr`` and ``reg_wdata`` moved by up to 0.95 ns. At fast the same arcs
-moved by at most 0.74 ns. Every input keeps its budget of the specification.
+The models keep release 1.2's pins and arcs. They were compared with release
+1.2's arc by arc only in release 2.0's first release run, whose ungated
+flip-flops were clocked 0.16 to 0.39 ns later than in release 2.0's release run;
+release 2.0's and 2.1's models were not compared with release 1.2's. In that
+comparison the largest changes at slow were on the inputs captured in ``clk``:
+the setup time of ``smp_data`` rose by up to 1.67 ns (to at most 0.19 ns) and
+its hold time fell by the same amount, the setup times of ``rst_n``,
+``ctl_rst_n`` and ``scan_in`` rose by 1.34, 1.63 and up to 1.44 ns, and
+``smp_valid`` moved by 0.52 ns. The clock-to-output times of ``scan_out`` fell by
+up to 0.78 ns. On ``ctl_clk`` the setup and hold times of ``reg_addr`` and
+``reg_wdata`` moved by up to 0.95 ns. At fast the same arcs moved by at most
+0.74 ns. The table in section Views gives release 2.1's port figures, and every
+input keeps its budget of the specification.
+
+Release 2.0
+-----------
+
+Release 2.0 was the first base build of the sources that carry ECO 1's function,
+with the spare cells and the clock trees that release 2.1 keeps. Its release run
+(run record of release 2.0 with local trees by position, commit 3bb026e on a
+build of 93d2ea6) read 1.341 mW idle and 33.05 mW at full load, within the
+release's goals of 1.4 and 34.22 mW. Its first release run (e00aaf9) had the
+tree builder's trees under the ungated flip-flops and missed the idle goal
+(1.800 mW). Release 2.1 supersedes both, and their views are not the release's.
 
 Release 1.2: ECO 1
 ------------------
@@ -130,9 +156,8 @@ release 1.1's database, applies the ECO and writes release 1.2's views into
 below, and the patched RTL, specification and interface manual into
 ``build/eco1/source/``. The sources of later commits carry ECO 1's function
 themselves, and a base build from them places the new flip-flops and gates with
-the rest of the logic and stitches them into the scan chains. The other sections
-of these notes give release 1.1's figures; where release 1.2 differs, this
-section gives its figure and the run that made it.
+the rest of the logic and stitches them into the scan chains. The figures of
+this section are release 1.2's and release 1.1's, from the runs that it names.
 
 .. list-table:: ``STATUS`` bits added by ECO 1
    :header-rows: 1
@@ -320,7 +345,7 @@ The models have these limits, which the chip-level timing run must allow for:
 - Setup, hold and clock insertion are single values, taken with an ideal
   transition at the block's pins. With a transition of 0.1 ns at every input,
   clock pins included (``COMPARE_INPUT_TRANSITION=0.1`` for
-  ``make compare-views``, run once on the release database), the flat block
+  ``make compare-views``, run once on release 1.1's database), the flat block
   differed from the models by up to 19 ps either way in setup and hold, and was
   later by up to 57 ps in clock insertion and 59 ps in clock-to-output. A chip
   that drives the clock pins with a slow edge must allow that much in its hold
@@ -368,83 +393,83 @@ clocks, zero port delays, input transition and load:
      - Fast, largest difference
    * - input setup
      - smp_data, smp_valid (clk)
-     - -0.887
-     - -0.887
+     - -0.525
+     - -0.525
      - +0.000
-     - -0.442
-     - -0.442
+     - -0.231
+     - -0.231
      - +0.000
    * - input hold
      - smp_data, smp_valid (clk)
-     - 1.767
-     - 1.767
+     - 1.469
+     - 1.469
      - +0.000
-     - 0.839
-     - 0.839
+     - 0.663
+     - 0.663
      - +0.000
    * - input setup
      - reg_req, reg_we, reg_addr, reg_wdata (ctl_clk)
-     - 4.222
-     - 4.222
+     - 4.453
+     - 4.453
      - +0.000
-     - 1.441
-     - 1.441
+     - 1.600
+     - 1.600
      - +0.000
    * - input hold
      - reg_req, reg_we, reg_addr, reg_wdata (ctl_clk)
-     - 0.799
-     - 0.799
+     - 0.857
+     - 0.857
      - +0.000
-     - 0.360
-     - 0.360
+     - 0.359
+     - 0.359
      - +0.000
    * - clock-to-output, maximum
      - reg_ack, reg_rdata, irq_done (ctl_clk)
-     - 2.219
-     - 2.216
-     - -0.002
-     - 0.924
-     - 0.922
+     - 2.293
+     - 2.291
+     - -0.003
+     - 0.939
+     - 0.938
      - -0.003
    * - clock-to-output, minimum
      - reg_ack, reg_rdata, irq_done (ctl_clk)
-     - 1.896
-     - 1.895
-     - -0.002
-     - 0.820
-     - 0.819
-     - -0.002
+     - 1.625
+     - 1.624
+     - -0.003
+     - 0.659
+     - 0.657
+     - -0.003
    * - clock insertion, minimum
      - clk
-     - 1.296
-     - 1.296
+     - 1.026
+     - 1.026
      - +0.000
-     - 0.590
-     - 0.590
+     - 0.432
+     - 0.432
      - +0.000
    * - clock insertion, maximum
      - clk
-     - 2.946
-     - 2.946
+     - 2.363
+     - 2.363
      - +0.000
-     - 1.312
-     - 1.312
+     - 1.010
+     - 1.010
      - +0.000
    * - clock insertion, minimum
      - ctl_clk
-     - 1.251
-     - 1.251
+     - 0.903
+     - 0.903
      - +0.000
-     - 0.562
-     - 0.562
+     - 0.378
+     - 0.378
      - +0.000
    * - clock insertion, maximum
      - ctl_clk
-     - 1.332
-     - 1.332
+     - 1.380
+     - 1.380
      - +0.000
-     - 0.584
-     - 0.584
+     - 0.578
+     - 0.578
      - +0.000
 
 The times are in ns, without derating or uncertainty. An input setup or hold
@@ -519,10 +544,10 @@ the block together. The block is given 0.5% (6 mV at 1.20 V) of it, with ideal
 supplies at all its TopMetal2 pins, and the chip grid must keep its own drop to
 those pins within 2.5%. Fed only at the
 west and east ends of its TopMetal2 straps, which is where a chip grid can join
-them, the block drops 3.70 mV (0.31%) on ``VDD`` and 3.26 mV (0.27%) on ``VSS``
-with the full-load activity of the workload at the typical corner
+them, the block drops 3.25 mV (0.271%) on ``VDD`` and 3.20 mV (0.267%) on
+``VSS`` with the full-load activity of the workload at the typical corner
 (``make edge-drop``, release run). Fed over all its straps, as the sign-off
-command measures, it drops 0.10% and 0.07%. Both analyses take layer resistance
+command measures, it drops 0.075% and 0.074%. Both analyses take layer resistance
 from the kit's technology LEF and treat the SRAMs' internal grids as ideal.
 
 Layout checks
@@ -532,7 +557,7 @@ The GDS holds the block's cells and wiring, the kit's SRAM layouts and filler
 cells. It has no metal fill. The release run of the sign-off command found no
 violation of the kit's DRC deck and a clean LVS, with the SRAMs checked as black
 boxes. At a release of over 10,000 cells the command leaves out the kit's extra
-rules (the closure run ran them, clean) and checks no density. Metal fill and the
+rules (release 1.1's closure run ran them, clean) and checks no density. Metal fill and the
 density rules must therefore be covered at the chip level over the block's area.
 
 Clocks and resets
@@ -553,27 +578,27 @@ the insertion below:
      - Latest sink
    * - ``clk``
      - slow
-     - 1.296 ns
-     - 2.946 ns
+     - 1.026 ns
+     - 2.363 ns
    * - ``clk``
      - fast
-     - 0.590 ns
-     - 1.312 ns
+     - 0.432 ns
+     - 1.010 ns
    * - ``ctl_clk``
      - slow
-     - 1.251 ns
-     - 1.332 ns
+     - 0.903 ns
+     - 1.380 ns
    * - ``ctl_clk``
      - fast
-     - 0.562 ns
-     - 0.584 ns
+     - 0.378 ns
+     - 0.578 ns
 
 The figures are rising-edge arrivals from an ideal edge at the block's clock pin,
 on the final database with extracted parasitics and without derating, from the
-flat side of ``make compare-views`` in the release run. The flow's own latency
-report is larger (1.47 to 3.38 ns for ``clk`` at slow), because it adds the
-constraints' 5% derate and the driving cell that they put on every input, clock
-pins included.
+flat side of ``make compare-views`` in the release run. The insertion that
+``make clock-insertion`` reports (section Release 2.1) is larger, 1.127 to
+2.531 ns for ``clk`` at slow, because it adds the constraints' 5% derate and the
+driving cell that they put on every input, clock pins included.
 
 The earliest ``clk`` sinks are the SRAM clock pins, which are clocked ahead of the
 flip-flops to leave their read paths more of the period. The timing models hold
@@ -675,10 +700,10 @@ ports, provided that the data of each chain follows that chain's clock.
      - Length
    * - 0 to 6
      - ``clk``
-     - 585 or 586 (4,097 flip-flops)
+     - 586 or 587 (4,108 flip-flops)
    * - 7
      - ``ctl_clk``
-     - 651
+     - 655
 
 The lengths are those of the release run's scan report.
 
@@ -690,8 +715,8 @@ Idle power and workload
 
 The block idles with both clocks running at its pins, no pass and the capture
 off. The clock gates of the datapath units and the SRAMs are then closed, and only
-the root of each tree, the ungated control registers and the register port
-toggle. The block was not simulated with a stopped clock, so both clocks must
+the spines, the taps, the local trees of the ungated control registers, those
+registers and the register port toggle. The block was not simulated with a stopped clock, so both clocks must
 keep running while either reset is released.
 
 The workload run of the testbench gives the figures below, at the typical corner
@@ -714,16 +739,16 @@ each window.
      - 7,794
      - at most 7,900
    * - standard-cell power, full load
-     - 34.18 mW
+     - 33.21 mW
      -
    * - standard-cell power, idle
-     - 2.74 mW
-     -
+     - 1.355 mW
+     - release goal at most 1.4 mW
    * - idle over full load, standard cells
-     - 8.0%
+     - 4.1%
      - at most 15%
    * - clock network in the idle figure
-     - 2.00 mW (73% of it, 153 of 1,480 clock buffers toggling)
+     - 0.575 mW (42% of it, 63 of 1,422 clock buffers toggling)
      -
    * - SRAMs, full load
      - 13.46 mW
@@ -733,7 +758,7 @@ each window.
      -
 
 The clock network is the tree's buffers, inverters and gates. In the idle window
-all 17 clock gates are closed, and 230 flip-flops stay clocked: the sequencer
-(99), the bridge (63), the register file's ungated registers (64) and the two
-reset synchronizers. All figures come from the idle power check of the release
+all 17 clock gates are closed, and 244 flip-flops stay clocked: the sequencer
+(99), the bridge (73), the register port's ungated registers (68) and the two
+reset synchronizers (4). All figures come from the idle power check of the release
 run (``make idle-power-final``).

@@ -389,10 +389,10 @@ the setup time, and 1.59 ns were left for the wire.
 
 Each SRAM clock pin is connected at the output of its clock gate, ahead of the
 flip-flop tree, so that the SRAM clock arrives before the clock of the flip-flops
-at its pins. This gives the read paths more of the period. In the release run,
-at the slow corner without derating and with an ideal edge at the clock pin, the
-earliest SRAM clock pin is reached 1.30 ns after the pin and the latest
-flip-flop 2.95 ns after it.
+at its pins. This gives the read paths more of the period. In release 2.1's
+release run, at the slow corner with the constraints' derate and driving cell,
+the SRAM clock pins are reached 1.13 to 1.82 ns after the clock pin and the
+flip-flops 1.16 to 2.53 ns after it.
 
 The port budgets count from the mean clock arrival at the port registers. Inputs
 are driven by ``sg13g2_buf_4`` and outputs carry 20 fF. The time left inside the
@@ -657,8 +657,8 @@ The sign-off command's structure check finds nothing in the spares (the open
 outputs are left out of the netlist, and no tied input makes a constant output
 of the block), so its configuration has no allow entry for them.
 
-The groups of release 2.0 hold no flip-flops, so a metal-only change of release
-2.0 cannot add a register. A spare flip-flop with its clock tied would be an
+The groups hold no flip-flops, so a metal-only change of release 2.0 or 2.1
+cannot add a register. A spare flip-flop with its clock tied would be an
 unclocked register, which the scan stage and the timing checks refuse. Scan
 flip-flops with a tied D, on a gated tree and on a chain, passed scan stitching
 and the sign-off command's constrained, equivalence, structure and clocks checks
@@ -714,9 +714,9 @@ directions, so a change that takes a signal to a spare and back adds at most
 about 425 um of wire, 73 fF at the platform's 0.173 fF/um. A size-1 gate of the
 kit drives that with a transition of about 0.49 ns at the slow corner
 (``sg13g2_nand2_1``), a quarter of its 0.3 pF limit, and a size-2 spare drives
-it back with about 0.25 ns. In release 2.0's release run the farthest of the
-44,515 placed logic cells is 140.9 um from its nearest group (run record of
-release 2.0 with local trees by position).
+it back with about 0.25 ns. In release 2.1's release run the farthest of the
+44,342 placed logic cells is 140.9 um from its nearest group (run record of
+release 2.1).
 
 Spare list
 ^^^^^^^^^^
@@ -1150,12 +1150,13 @@ of the ungated flip-flops of its region:
    * - ``clk``
      - bridge, under the clock pins
      - ``u_bridge``, ``u_core_reset``
-     - those whose loads lie nearer this tap (capture, wipe-off, replica,
-       record, SNAP0, SNAP1, CODE in release 2.0)
+     - those whose loads lie nearer this tap (capture, replica, record, SNAP0,
+       SNAP1, CODE in release 2.1)
    * - ``clk``
      - sequencer, above ACC and WB1A
      - ``u_sequencer``
-     - the others (both butterfly units and their banks, product, ACC, peak)
+     - the others (wipe-off, both butterfly units and their banks, product, ACC,
+       peak in release 2.1)
    * - ``ctl_clk``
      - register port
      - ``u_regs``, ``u_ctl_reset``
@@ -1185,9 +1186,10 @@ slew under the gated trees' worst (run record Local trees by position).
 The register port of ``ctl_clk`` has port registers behind ``u_file_gate`` and on
 the local tree, and the clocks check holds port registers to 3% of the 25 ns
 period (0.75 ns) of their mean. Its local buffer therefore has a second stage
-ahead of it, to match the gate and its trunk repeater. After the tree of the
-second attempt the ungated port flip-flops arrive 0.35 to 0.6 ns before the
-gated ones at the slow corner (estimated parasitics), inside that bound. The far units of ``clk`` (unit 0 and its
+ahead of it, to match the gate and its trunk repeater. In release 2.1's
+release run the ungated ``ctl_clk`` flip-flops arrive at 0.997 to 1.040 ns and
+the 585 behind the gate at 1.324 to 1.498 ns at the slow corner, and the clocks
+check reads 0.401 ns, inside that bound. The far units of ``clk`` (unit 0 and its
 banks) are reached later than the ungated flip-flops. That insertion is
 reported, not forced down, and the paths between the ungated and the gated
 trees are repaired at their data ends (hold buffers at the capture pin).
@@ -1246,11 +1248,12 @@ the windows of the idle power check.
 The first tree, with the tree builder's H-trees under the ungated flip-flops,
 read 1.800 mW idle in release 2.0's first release run, its ungated register
 trees drawing 0.917 mW against the estimate's 0.40 mW. With the local trees by
-position, the release run reads 1.341 mW idle and 33.050 mW at full load (run
-record of release 2.0 with local trees by position): the ungated register trees
-of 57 cells draw 0.465 mW, the spines, taps and the branch to the gates 0.104
-mW, the gates 0.021 mW and the clock pins of the 236 ungated flip-flops 0.742
-mW.
+position, release 2.0's release run read 1.341 mW idle and 33.050 mW at full
+load, and release 2.1's, with the eight flip-flops of the ``STATUS`` ordering,
+reads 1.355 mW and 33.210 mW (run record of release 2.1): the ungated register
+trees of 52 cells draw 0.442 mW, the spines, taps and the branch to the gates
+0.110 mW, the gates 0.021 mW and the clock pins of the 244 ungated flip-flops
+0.771 mW.
 
 RTL freeze
 ----------

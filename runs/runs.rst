@@ -177,3 +177,13 @@ corner. Before the clock tree the clocks are ideal and hold is not yet repaired.
      - 0
      - 0
      - die 5.277 mm2, 52.05% at the start, 810 spares, idle 1.341 mW
+   * - `release 2.1 <release_2.1.rst>`_
+     - 0a56b66 stages to routing, 4ea7084 routed repair, 68016b4 sign-off, clean
+       checkout, empty build folder (build R4), repeated by build S4
+     - sign-off with the release bars, all checks
+     - +0.956
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - die 5.277 mm2, 52.03% at the start, 810 spares, idle 1.355 mW
