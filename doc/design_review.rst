@@ -202,7 +202,7 @@ bar while they stand.
        writes (sram_1p_1024x64.sv line 14), clear the first-segment flag at the
        last segment (acq_sequencer.sv line 206), keep the segment counter
        running outside a pass (acq_sequencer.sv line 293) and keep a clock gate
-       open after the access that opened it (acq_bridge.sv line 345, line 340
+       open after the access that opened it (acq_bridge.sv line 349, line 340
        in release 1.1).
      - low
      - None in the design, because no port shows any of the six. The wipe-off
@@ -409,7 +409,7 @@ order of the plan's review of release 2.0 (its R1 to R5).
        stage for the clipping flag inside the product unit, hold buffers at
        ``reg_ack``).
      - ``strong`` (W1C writes and the clear of a legal start) and ``codes``
-       (register reads and writes while idle) of the locked testbench, the
+       (register reads and writes while idle) of the top-level testbench, the
        table of ungated flip-flops in the specification, and routed timing of
        the paths into ``u_bridge.acc_saturated``, into the port valid
        flip-flops of the butterfly units and at ``reg_ack``. First release run

@@ -13,7 +13,11 @@ failed on one item, the mutant score of the testbench over all modules (23 of 30
 caught against a bar of 26), which is listed with its reasons in
 ``signoff/pending``. All other checks of the command, and the project's own
 checks of the views, scan, four-state behaviour, idle power and drop, passed.
-Releases 1.1, 1.2 and 2.0 failed the same item.
+Releases 1.1, 1.2 and 2.0 failed the same item. The testbench has since gained
+sweeps of commands refused at the end of a run and of a capture, and the
+sign-off command's function checks on the current sources, whose RTL is release
+2.1's, catch 24 of 30 (``make function`` at commit 48e70fc), still under the
+bar. The views are unchanged.
 
 Release 2.1
 -----------

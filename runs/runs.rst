@@ -187,3 +187,9 @@ corner. Before the clock tree the clocks are ideal and hold is not yet repaired.
      - 0
      - 0
      - die 5.277 mm2, 52.03% at the start, 810 spares, idle 1.355 mW
+
+Runs with no flow stage:
+
+- `function checks: commands refused at the end of a run or a capture
+  <function_checks_2.1.rst>`_, ``make function`` at 48e70fc: bench 16 of 16,
+  mutants 24 of 30 over all modules (bar 26) and 16 of 20 in control logic.

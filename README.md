@@ -75,14 +75,16 @@ its second run and in release 2.1 both builds were equal at every stage.
 
 ## Current sources
 
-The head of `main` is release 2.1's flow and sources with its records. Its one
-open item in `signoff/pending` is the mutant score over all modules, 23 of 30
-against a bar of 26. Six survivors are those of earlier releases. The seventh
-(mutant 2) is new with the `STATUS` ordering: a refused `START` that executes
-between `DONE` and the fall of `PASS_BUSY` would leave `PASS_BUSY` set. The
-top-level testbench is locked and cannot gain a test for it; the unit bench of
-the register port and bridge (`make unit`) catches it, but the sign-off command
-runs only the top-level testbench.
+The head of `main` is release 2.1's flow, sources and layout with its records,
+and a top-level testbench whose `busy` test also sweeps `START` and `ARM`
+requests across the end of a run and of a capture, so that refused commands
+execute between the result bit and the fall of the busy bit
+(`runs/function_checks_2.1.rst`). The testbench is not part of the views, and
+the RTL, constraints and layout are release 2.1's. Its one open item in
+`signoff/pending` is the mutant score over all modules: 24 of 30 against a bar
+of 26 in the sign-off command's function checks (`make function` at 48e70fc),
+with 16 of 20 in control logic. The six survivors are those of earlier
+releases, each tried three times at the ports.
 
 Release 2.1 meets the idle goal of release 2.0: idle standard-cell power 1.355 mW
 at the typical corner against the goal of 1.4 mW (release 2.0: 1.341 mW; release
@@ -113,7 +115,7 @@ uncertainty, propagated clocks and extracted parasitics, unless stated.
 | Port registers near the mean clock arrival | 0.5 ns on clk, 0.75 ns on ctl_clk | 0.248 and 0.401 ns at slow (0.102 and 0.479) | sign-off |
 | SRAM pin slew | the kit's limit, 0.595 ns at slow | 0.561 ns at ACC's `A_ADDR[0]`, after the routed repair sized up the drivers of SNAP0's `A_REN` (0.684 ns in the first sign-off run) | sign-off |
 | Cycles per segment | at most 7,900 | 7,794 | sign-off bench |
-| `STATUS` at the end of a capture or a run | no word shows a busy bit cleared before the result bit of the same end | busy bits fall four clk cycles after the result bit; unit bench, ends at every ctl_clk phase with the result bit 11 ns late, passes (fails 50 checks on release 2.0's bridge) | unit bench |
+| `STATUS` at the end of a capture or a run | no word shows a busy bit cleared before the result bit of the same end | busy bits fall four clk cycles after the result bit; unit bench, ends at every ctl_clk phase with the result bit 11 ns late, passes (fails 50 checks on release 2.0's bridge); top-level `busy` test, refused `START` and `ARM` requests swept across the end of a run and of a capture, the busy bit falls after each, passes (`make function` at 48e70fc) | unit bench, sign-off bench |
 | Idle power | at most 15% of full load | 4.1% (1.355 mW against 33.210 mW, standard cells; 1.341 against 33.050); SRAMs 13.46 mW at full load, reported apart | idle power check |
 | Idle goal of release 2.0 | at most 1.4 mW (aim 1.6 mW) | 1.355 mW (1.341; release 1.2 2.762) | idle power check |
 | Full-load goal of release 2.0 | at most 34.22 mW | 33.210 mW (33.050) | idle power check |
@@ -125,7 +127,7 @@ uncertainty, propagated clocks and extracted parasitics, unless stated.
 | Spare cells | a group within about 150 um of every logic cell | 81 groups, farthest logic cell 140.9 um | spare check |
 | DRC, LVS, antennas | clean | clean (590 rules of the kit's deck; 192,147 instances compared); density not checked and no metal fill; the SRAM interiors, which are the kit's, not checked | sign-off |
 | Line and branch coverage | 90% each | 99.9% and 99.5% | sign-off |
-| Mutants caught | 85% of all, 70% of control | 76.7% (23 of 30), **missed** (80.0%, 24 of 30), and 80% (16 of 20) | sign-off |
+| Mutants caught | 85% of all, 70% of control | 80.0% (24 of 30), **missed**, and 80% (16 of 20), with the current testbench (`make function` at 48e70fc); release 2.1's release run, with release 2.1's testbench, 76.7% (23 of 30) | sign-off function checks |
 | Hand-off views | GDS, LEF, slow and fast Liberty, netlist, SDC of both modes, SPEF, spare list | built from the release database; read back with no warning; models within 3 ps of flat timing at the ports | view checks |
 
 ## Layout of the repository
